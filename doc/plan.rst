@@ -264,7 +264,12 @@ Three paths are single-cycle by architecture:
 
 Adding a stage to any of them would use the only spare cycle, so the
 sequencers, arbiters and bank request registers sit together at the spine
-centre and the floorplan keeps the banks near them.
+centre. The floorplan puts the banks at the ends of the spine for routing, so
+the request register reaches the farthest bank pins over about 195 um, and the
+bank read reaches the farthest push station over about 370 um (from the east
+group's read pins to the station of partition 0 or 2, through the west end of
+the hub). The banks' clock pins therefore lead the top's flops, as the
+Clocking section allows.
 
 Write path
 ----------
@@ -454,7 +459,7 @@ therefore made wider, and its height follows from its area.
      - 4.32 um
      - 16 rows between each partition and the die edge
    * - Spine height
-     - 94.68 um
+     - 93.96 um
      - 185.76 - 2 x (41.58 + 4.32)
 
 After the scan swap each flop grows from 0.2916 to 0.3645 um2, which takes a
@@ -478,17 +483,43 @@ meet every 0.432 um. The west partitions stand at x = 0, and the east ones at
 x = 189.216 um, the highest point of that grid from which they fit in the die.
 This leaves 0.270 um between them and the east edge.
 
-The spine runs across the whole width. From west to east it holds ingress and
-egress, two facing bank pairs, the sequencers, arbiters and bank request
-registers at the centre, two more bank pairs, and the register block with its
-synchronizers. Each pair stands MY and R0 with its pins facing a shared pin
-channel of 10.8 um, which holds the address and write-data drivers. A pair is
-then 2 x 16.72 + 10.8 = 44.24 um wide. With 2.16 um between the outer and
-inner pairs and a centre gap of 54 um, the bank row is 235.3 um long and
-leaves about 63 um at each end. The farthest pin channel is then about 95 um
-from the die centre. Each partition's push station register sits in the band
-between the banks and that partition, under its push pins. The banks block
-M1 to M4 only, so the top's wires cross them on M5 to M7.
+The spine runs across the whole width. Four banks form a group of 90.64 um at
+each end of the spine, 10.8 um from the die edge, which leaves a column there
+for the port buffers and the clock port's buffer. In a group the banks stand
+in pairs with a pin channel of 10.8 um between them and 2.16 um between the
+pairs. The outer pair faces its channel (MY and R0 in the west group). The
+bank nearest the hub faces the hub, and its neighbour faces the channel
+between them, so the west group reads MY, R0, MY, MY and the east group R0,
+R0, MY, R0 from west to east. The channels hold the address and write-data
+drivers.
+
+Between the groups lies the hub, 168.6 um wide. From west to east it holds
+ingress and egress, the multiplexers of the west partitions' push stations,
+the sequencers, pull buffers, arbiters and bank request registers at the
+centre, the multiplexers of the east partitions' push stations and the
+register block with its synchronizers. Each pull buffer stands beside the
+multiplexer that reads its slots, so only the pull bus runs from the partition's
+pull pins to the centre. The farthest bank pins are about 195 um from the die
+centre.
+
+The banks block M1 to M4 and M5 and M7 run north to south, so over a bank only
+M6 carries wires east to west, besides the bands above and below the bank row.
+The router counts about 2,100 horizontal tracks at a cut through a bank, and
+about 5,700 at a cut through the hub. The banks therefore stand where little
+crosses them. At the bank of the west group nearest the hub the crossing nets
+are the buses of the three banks further west (3 x 266 = 798 for read data,
+write data, address and control), the ingress and egress ports (about 290) and
+the push buses of partitions 0 and 2 (2 x 150), about 1,390 in all. At the
+east group's bank nearest the hub they are the three other banks' buses, the
+pull buses of partitions 1 and 3 (2 x 133) and the AHB-Lite ports, about
+1,150. With the banks around the centre, a cut through a bank carried 3,751
+nets, because every bank bus and every station bus ran over the banks to the
+centre.
+
+Each partition's push station register sits in the band between the banks and
+that partition, under its push pins. The band is ten rows high, so the
+crossbar multiplexer that feeds a station stands in the hub, in the
+partition's half, and only the station bus runs to the band.
 
 Partitions 0 and 1 sit on the north edge, placed R0, and 2 and 3 on the south
 edge, placed MX, so every partition faces its microengine. Inside a partition

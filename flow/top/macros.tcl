@@ -186,20 +186,23 @@ if {$spine_top - $spine_bottom < $least_spine - 1e-6} {
         with partitions %.2f um high" [expr {$spine_top - $spine_bottom}] $least_spine $partition_height]
 }
 
-# Place the banks as four facing pairs around the spine centre
+# Place the banks as two groups of two facing pairs at the ends of the spine
 # The banks' pins are on their west edge, so the west bank of a pair is MY and the east bank R0,
-# both facing the pair's pin channel. The centre gap holds the sequencers, arbiters and request
-# registers, so the single-cycle paths from there reach the farthest bank within about 95 um.
+# both facing the pair's pin channel. Over a bank only M6 runs east to west, so the banks stand at
+# the ends, where only their own buses, the edge ports and the west partitions' push buses pass over
+# them. The hub between the groups holds the sequencers, arbiters, request registers and crossbar
+# on every layer. A column at each end of the die holds the port buffers and the clock port's buffer.
 set pin_channel 10.8
 set pair_gap 2.16
-set centre_gap 54.0
+set end_column 10.8
 set pair_width [expr {2 * $bank_width + $pin_channel}]
-set spine_centre [expr {$die_width / 2}]
+set group_width [expr {2 * $pair_width + $pair_gap}]
+set east_group [expr {$die_width - $end_column - $group_width}]
 set pair_lefts [list \
-    [expr {$spine_centre - $centre_gap / 2 - 2 * $pair_width - $pair_gap}] \
-    [expr {$spine_centre - $centre_gap / 2 - $pair_width}] \
-    [expr {$spine_centre + $centre_gap / 2}] \
-    [expr {$spine_centre + $centre_gap / 2 + $pair_width + $pair_gap}]]
+    $end_column \
+    [expr {$end_column + $pair_width + $pair_gap}] \
+    $east_group \
+    [expr {$east_group + $pair_width + $pair_gap}]]
 
 # Find the bank grids
 # A bank holds no rows, so in y only its M4 pins bind it, to the M4 tracks. In x it keeps the site grid, so
@@ -220,13 +223,19 @@ foreach orientation {MY R0} {
 # Centre the bank row in the spine, on the M4 tracks
 set bank_y [expr {[grid_below [expr {round(($spine_bottom + $spine_top - $bank_height) / 2 * $dbu)}] $bank_y_grid] \
     / double($dbu)}]
+# Turn the bank nearest the hub in each group to face the hub
+# Its bus then runs straight into the hub and crosses no bank, which takes one bank's bus off the
+# busiest cut of each group. Its back stands against the pin channel of the bank beside it.
+set orientations {MY R0 MY MY R0 R0 MY R0}
 foreach pair {0 1 2 3} {
     set left [grid_below [expr {round([lindex $pair_lefts $pair] * $dbu)}] $bank_x_grid]
     set east_x [grid_below [expr {$left + round(($bank_width + $pin_channel) * $dbu)}] $bank_x_grid]
-    set west_bank [lindex $banks [expr {2 * $pair}]]
-    set east_bank [lindex $banks [expr {2 * $pair + 1}]]
-    place_inst -name $west_bank -location [list [expr {$left / double($dbu)}] $bank_y] -orientation MY -status FIRM
-    place_inst -name $east_bank -location [list [expr {$east_x / double($dbu)}] $bank_y] -orientation R0 -status FIRM
+    set west_index [expr {2 * $pair}]
+    set east_index [expr {2 * $pair + 1}]
+    place_inst -name [lindex $banks $west_index] -location [list [expr {$left / double($dbu)}] $bank_y] \
+        -orientation [lindex $orientations $west_index] -status FIRM
+    place_inst -name [lindex $banks $east_index] -location [list [expr {$east_x / double($dbu)}] $bank_y] \
+        -orientation [lindex $orientations $east_index] -status FIRM
 }
 puts [format "Floorplan: banks at y %.3f um on a grid of %d nm" $bank_y [lindex $bank_y_grid 1]]
 

@@ -56,30 +56,40 @@ proc input_logic {registers} {
 set region_density 0.65
 
 proc make_region {name pattern exclude envelope anchor {with_input_logic 0}} {
-    global region_density
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set members {}
-    set area 0.0
     foreach inst [$block getInsts] {
         set inst_name [string map {\\ {}} [$inst getName]]
         if {![regexp $pattern $inst_name]} continue
         if {$exclude ne "" && [regexp $exclude $inst_name]} continue
         if {[$inst getGroup] ne "NULL"} continue
         lappend members $inst
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     if {![llength $members]} {
         error "region $name matches no register"
     }
-    set registers [llength $members]
     if {$with_input_logic} {
-        foreach inst [input_logic $members] {
-            lappend members $inst
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        lappend members {*}[input_logic $members]
+    }
+    make_cell_region $name $members $envelope $anchor
+}
+
+# Make a region for a list of cells, and return its box
+proc make_cell_region {name members envelope anchor} {
+    global region_density region_boxes
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    set registers 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isSequential]} {
+            incr registers
         }
+    }
+    if {![llength $members]} {
+        error "region $name has no cells"
     }
     lassign $envelope x0 y0 x1 y1
     lassign $anchor anchor_x anchor_y
@@ -93,6 +103,13 @@ proc make_region {name pattern exclude envelope anchor {with_input_logic 0}} {
         set y0 [expr {min(max($y0, $anchor_y - $half), $y1 - 2 * $half)}]
         set y1 [expr {$y0 + 2 * $half}]
     }
+    foreach {other box} $region_boxes {
+        lassign $box other_x0 other_y0 other_x1 other_y1
+        if {$x0 < $other_x1 && $other_x0 < $x1 && $y0 < $other_y1 && $other_y0 < $y1} {
+            error [format "region %s at (%.1f, %.1f) to (%.1f, %.1f) overlaps region %s" $name $x0 $y0 $x1 $y1 $other]
+        }
+    }
+    lappend region_boxes $name [list $x0 $y0 $x1 $y1]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -101,10 +118,11 @@ proc make_region {name pattern exclude envelope anchor {with_input_logic 0}} {
     foreach inst $members {
         $group addInst $inst
     }
-    set gates [expr {[llength $members] - $registers}]
     puts [format "Region %s: %d registers and %d gates, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f)" \
-        $name $registers $gates $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+        $name $registers [expr {[llength $members] - $registers}] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+    list $x0 $y0 $x1 $y1
 }
+set region_boxes {}
 
 # Read the placed macros, banks sorted west to east
 proc placed_box {inst} {
@@ -127,15 +145,45 @@ set bank_boxes [lsort -real -index 0 $bank_boxes]
 set bank_bottom [lindex $bank_boxes 0 1]
 set bank_top [lindex $bank_boxes 0 3]
 
-# Push station registers and their crossbar multiplexers, one per partition
+# Find the hub between the two bank groups
+set hub_west [expr {[lindex $bank_boxes 3 2] + $macro_halo}]
+set hub_east [expr {[lindex $bank_boxes 4 0] - $macro_halo}]
+# The hub's regions keep to the height of the bank row, and leave the bands above and below it to
+# the push stations.
+set hub_envelope [list $hub_west $bank_bottom $hub_east $bank_top]
+set hub_north [list $hub_west $spine_middle $hub_east $bank_top]
+set hub_south [list $hub_west $bank_bottom $hub_east $spine_middle]
+
+# Gather the logic that feeds only the registers whose names match
+proc matching_input_logic {pattern} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend registers $inst
+        }
+    }
+    input_logic $registers
+}
+
+# Ingress and egress at the hub's west end
+# Their ports' wires cross the west bank group once, and their bank requests and push station stay
+# with the other requesters.
+set west_box [make_region west_end {^u_(ingress|egress)\.} "" $hub_envelope [list $hub_west $spine_middle]]
+set select_west [lindex $west_box 2]
+
+# Push station registers, one per partition
 # The station register of partition P sits in the band between the banks and that partition, under
-# its push pins, so the push bus leaves the top on short wires and the bank read crosses the spine
-# once. The multiplexer that feeds only this station joins it.
+# its push pins, so the push bus leaves the top on short wires. The band is only a few rows high,
+# and the crossbar multiplexer that feeds the station takes the read data of all eight banks, so
+# the multiplexer stands in the hub, in the partition's half, as near the push pins as the hub
+# allows. Only the station bus then runs to the band. With the multiplexer in the band, its wires
+# overflowed the band and spilled into the edge strip.
+set station_multiplexers {}
 for {set partition 0} {$partition < 4} {incr partition} {
     set inst [$block findInst u_partition_$partition]
     set push_x {}
     foreach iterm [$inst getITerms] {
-        if {[string match push_* [[$iterm getMTerm] getName]]} {
+        if {[string match push_data* [[$iterm getMTerm] getName]]} {
             set pin_box [$iterm getBBox]
             lappend push_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
         }
@@ -147,32 +195,40 @@ for {set partition 0} {$partition < 4} {incr partition} {
         set band [list [expr {[lindex $partition_box 3] + $macro_halo}] [expr {$bank_bottom - $macro_halo}]]
     }
     set push_centre [expr {([tcl::mathfunc::min {*}$push_x] + [tcl::mathfunc::max {*}$push_x]) / 2}]
-    make_region push_station_$partition "^g_partition\\\[$partition\\\]\\.u_sequencer\\.push_" "" \
-        [list 0 [lindex $band 0] $die_width [lindex $band 1]] [list $push_centre 0] 1
+    set pattern "^g_partition\\\[$partition\\\]\\.u_sequencer\\.push_"
+    dict set station_multiplexers $partition [list [matching_input_logic $pattern] $push_centre]
+    make_region push_station_$partition $pattern "" \
+        [list 0 [lindex $band 0] $die_width [lindex $band 1]] [list $push_centre 0]
 }
 
-# Sequencers, arbiters and bank request registers at the spine centre
-# The grant loop and the request register run to every bank in one cycle, so they share the gap
-# between the two middle pairs. The write-data multiplexers, which feed only the request registers,
-# join them: each requester's data then ends in one cluster, and the long wire falls on the request
-# register to bank path, which has the slack. Left free, each data bit was buffered as one tree
-# over all eight banks and missed by up to 107 ps. Pull buffers stay free, between the partitions'
-# pull pins and the multiplexers.
-set centre_envelope [list [expr {[lindex $bank_boxes 3 2] + $macro_halo}] [expr {$spine_bottom + $macro_halo}] \
-    [expr {[lindex $bank_boxes 4 0] - $macro_halo}] [expr {$spine_top - $macro_halo}]]
-make_region spine_centre {^(g_partition\[\d\]\.u_sequencer|g_bank\[\d\]\.u_arbiter)\.} {\.g_pull_slot\[} \
-    $centre_envelope [list 0 $spine_middle] 1
+# Place the west partitions' multiplexers beside ingress and egress
+foreach partition {0 2} {
+    lassign [dict get $station_multiplexers $partition] cells push_centre
+    set envelope [expr {$partition < 2 ? $hub_north : $hub_south}]
+    lset envelope 0 $select_west
+    make_cell_region push_select_$partition $cells $envelope [list [expr {max($push_centre, $select_west)}] 0]
+}
 
-# Ingress and egress at the west end
-set west_envelope [list 0 [expr {$spine_bottom + $macro_halo}] [expr {[lindex $bank_boxes 0 0] - $macro_halo}] \
-    [expr {$spine_top - $macro_halo}]]
-make_region west_end {^u_(ingress|egress)\.} "" $west_envelope [list 0 $spine_middle]
+# Place the east partitions' multiplexers under their push pins
+foreach partition {1 3} {
+    lassign [dict get $station_multiplexers $partition] cells push_centre
+    set envelope [expr {$partition < 2 ? $hub_north : $hub_south}]
+    make_cell_region push_select_$partition $cells $envelope [list $push_centre 0]
+}
 
-# Register block, its requester and its synchronizers at the east end
+# Register block, its requester and its synchronizers at the hub's east end
 # The event counters stay free. Their events come from ingress, egress and the completions in the
-# same cycle, and only a snapshot crosses to the register block, by handshake. Fenced here, the
-# ingress event path crossed the whole spine and missed by 558 ps before repair.
-set east_envelope [list [expr {[lindex $bank_boxes 7 2] + $macro_halo}] [expr {$spine_bottom + $macro_halo}] \
-    $die_width [expr {$spine_top - $macro_halo}]]
+# same cycle, and only a snapshot crosses to the register block, by handshake. Fenced at the far end
+# of the spine, the ingress event path crossed the whole spine and missed by 558 ps before repair.
 make_region east_end {^u_(ahb_registers|register_access|fabric_reset_sync|core_flag_sync)\.} "" \
-    $east_envelope [list 0 $spine_middle]
+    $hub_envelope [list $hub_east $spine_middle]
+
+# Sequencers, arbiters, bank request registers and pull buffers at the hub centre
+# The grant loop and the request register run to every bank in one cycle, so they share the middle
+# of the hub. The write-data multiplexers, which feed only the request registers, join them: each
+# requester's data then ends in one cluster, and the long wire falls on the request register to
+# bank path, which has the slack. Left free, each data bit was buffered as one tree over all eight
+# banks and missed by up to 107 ps. A pull buffer stays beside the multiplexer that reads its eight
+# slots. Held at the hub's east end, the east partitions' slots sent 2,048 wires to the centre.
+make_region spine_centre {^(g_partition\[\d\]\.u_sequencer|g_bank\[\d\]\.u_arbiter)\.} "" \
+    $hub_envelope [list [expr {$die_width / 2}] $spine_middle] 1

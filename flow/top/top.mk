@@ -10,6 +10,11 @@ TOP_PARTITION_LATENCY := $(wildcard $(PARTITION)/reports/route_insertion.txt $(P
 
 .PHONY: floorplan-top scan-top place-top picture-top check-floorplan-top check-floorplan-partition
 
+# Run the top's stages on 8 threads, pinned so that they repeat
+# The count is private to these targets, so a partition stage that they call for keeps its own.
+TOP_THREADS := 8
+$(TOP)/floorplan.odb $(TOP)/scan.odb $(TOP)/placed.odb $(TOP)/cts.odb $(TOP)/final.odb: private THREADS := $(TOP_THREADS)
+
 $(TOP)/stamps/floorplan: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl \
 		flow/top/pins.tcl flow/top/pdn.tcl constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
