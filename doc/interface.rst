@@ -107,7 +107,8 @@ partition p, through a port buffer, for example ``me2_cmd_valid`` or
    * - ``egress_last``
      - out
      - 1
-     - last beat of a request, meaningful while ``egress_valid`` is high
+     - last beat of a request, meaningful while ``egress_valid`` is high,
+       and 0 after a core reset until the first beat
 
 .. list-table:: AHB-Lite, on ``hclk``
    :header-rows: 1
@@ -567,7 +568,9 @@ B to ``(B + n - 1) mod 2048`` leave in order on ``egress_valid`` and
 high, it stays high and ``egress_data`` and ``egress_last`` hold until the
 handshake. ``egress_valid`` may be low between the beats of one request, and
 there is no fixed egress latency. A beat read by egress holds every bank write
-made before its bank read.
+made before its bank read. ``egress_last`` is 0 from the end of a core reset
+until ``egress_valid`` first rises. At any other time while ``egress_valid`` is
+low its value is not defined, and you must ignore it.
 
 AHB-Lite registers
 ------------------

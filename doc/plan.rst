@@ -266,25 +266,80 @@ Adding a stage to any of them would use the only spare cycle, so the
 sequencers, arbiters and bank request registers sit together at the spine
 centre. The floorplan puts the banks at the ends of the spine for routing, so
 the request register reaches the farthest bank pins over about 195 um, and the
-bank read reaches the farthest push station over about 370 um (from the east
-group's read pins to the station of partition 0 or 2, through the west end of
-the hub). The banks' clock pins therefore lead the top's flops, as the
-Clocking section allows.
+bank read reaches the farthest push station over about 300 um (from the east
+group's read pins to the station of partition 0 or 2 at the west end of the
+hub). The banks' clock pins therefore lead the top's flops, as the Clocking
+section allows.
 
 Write path
 ----------
 
-For a write, the sequencer sends one pull request a cycle from cycle 3. The
-partition captures the request for beat b at edge 5 + b, reads that beat's
-window row at the next edge and drives the pull beat one cycle later. The top
-captures it in its pull buffer and writes it to the bank through the same
-arbiter and request register as a read. For an aligned 64-byte write, the four
-bank writes happen at edges 10 to 13, the completion goes out in cycle 14, the
-partition captures it at edge 15 and sets the signal bit at edge 17. A marked
-write needs one more window row for its last beat, so each bank write and the
-signal come one edge later. The sequencer starts its next command only after
-the last bank write is granted, which keeps every later read of that partition
-behind it.
+For a write, the sequencer sends one pull request a cycle. The partition reads
+the window row of each beat and drives it as a pull beat, and the top captures
+the beat in its pull buffer and writes it to the bank through the same arbiter
+and request register as a read. Cycles and edges are counted from the command
+handshake in cycle 0, as for a read. The table gives an aligned 64-byte write
+(``offset[3:0]`` = 0) when nothing contends. A row with a range of edges takes
+beats 0 to 3 in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Aligned 64-byte write (4 beats)
+     - Level and place
+   * - 1
+     - microengine command register
+     - partition
+   * - 2
+     - outstanding entry written, ``cmd_`` output register
+     - partition
+   * - 3
+     - sequencer captures the command
+     - top, spine centre
+   * - 4 to 7
+     - pull request register, beats 0 to 3
+     - top, spine centre
+   * - 5 to 8
+     - pull request input register
+     - partition
+   * - 6 to 9
+     - window row read
+     - partition
+   * - 7 to 10
+     - pull output register
+     - partition
+   * - 8 to 11
+     - pull buffer captures the beat, which is granted in the cycle that
+       this edge starts
+     - top
+   * - 9 to 12
+     - bank request register
+     - top, spine centre
+   * - 10 to 13
+     - bank write, and at edge 13 the completion register
+     - bank, top
+   * - 14
+     - completion input register
+     - partition
+   * - 16
+     - signal bit set, ``me_wake`` rises
+     - partition
+
+The aligned 64-byte write therefore wakes its thread 16 cycles after the
+handshake. The completion leaves in the cycle that starts at the edge of the
+last bank write, so a read or egress request accepted from the wake on finds
+every beat in the banks. When nothing contends, a write of n beats with
+``offset[3:0]`` = 0 sets its signal bit at edge 12 + n, from edge 13 for one
+beat to edge 20 for eight. A marked write builds each pull beat from two
+window rows and reads one more row than it has beats. Each pull beat then
+waits one cycle for its second row, so the bank writes, the completion and the
+signal bit all come one edge later, and the signal bit is set at edge 13 + n.
+The low four address bits of a write play no part. The bench checks these
+edges for every n and every ``offset[3:0]`` in its ``latency`` run. The
+sequencer starts its next command only after the last bank write is granted,
+which keeps every later read of that partition behind it.
 
 Completions and wake
 --------------------

@@ -4,6 +4,20 @@ set -u
 
 cd "$(dirname "$0")/.."
 build=build/tb
+
+# Take the output folder from --build DIR, wherever it stands
+arguments_left=()
+while [ $# -gt 0 ]; do
+  if [ "$1" = "--build" ]; then
+    build="${2:?usage: tb/run.sh [--build DIR] ...}"
+    shift 2
+  else
+    arguments_left+=("$1")
+    shift
+  fi
+done
+set -- "${arguments_left[@]+"${arguments_left[@]}"}"
+
 runs=(
   "+test=workload"
   "+test=latency"
@@ -63,16 +77,16 @@ while [ $# -gt 0 ]; do
       case "${2:-}" in
         zeros|random|ones) starts=("$2") ;;
         all) starts=(zeros random ones) ;;
-        *) echo "usage: tb/run.sh [--start zeros|random|ones|all] [--start-seed N]"; exit 1 ;;
+        *) echo "usage: tb/run.sh [--build DIR] [--start zeros|random|ones|all] [--start-seed N]"; exit 1 ;;
       esac
       shift 2
       ;;
     --start-seed)
-      start_seed="${2:?usage: tb/run.sh [--start zeros|random|ones|all] [--start-seed N]}"
+      start_seed="${2:?usage: tb/run.sh [--build DIR] [--start zeros|random|ones|all] [--start-seed N]}"
       shift 2
       ;;
     *)
-      echo "usage: tb/run.sh [--start zeros|random|ones|all] [--start-seed N]"
+      echo "usage: tb/run.sh [--build DIR] [--start zeros|random|ones|all] [--start-seed N]"
       exit 1
       ;;
   esac

@@ -266,6 +266,11 @@ module tanana_xfr_tb;
   logic [127:0] egress_previous_data;
   logic egress_previous_last;
 
+  // egress_last from the end of each core reset to the first beat
+  bit egress_beat_since_reset = 0;
+  int stat_egress_last_resets = 0;
+  longint stat_egress_last_idle = 0;
+
   // reset bookkeeping
   int core_epoch = 0;
   realtime core_reset_time = 0;
@@ -355,6 +360,7 @@ module tanana_xfr_tb;
     ingress_outstanding.delete();
     model_forget();
     egress_previous_stall = 0;
+    egress_beat_since_reset = 0;
     count_ingress = 0;
     count_egress = 0;
     count_reads_done = 0;
@@ -790,6 +796,22 @@ module tanana_xfr_tb;
       fail("egress_valid unknown");
   endfunction
 
+  // egress_last low from the end of a core reset, at the fourth edge after rst_n rises, until egress_valid first rises
+  function automatic void check_egress_last_after_reset();
+    if (reset_rise_cycle < 0 || cycle - reset_rise_cycle < 4 || egress_beat_since_reset)
+      return;
+    if (cycle - reset_rise_cycle == 4)
+      stat_egress_last_resets++;
+    if (egress_valid === 1'b1) begin
+      egress_beat_since_reset = 1;
+      return;
+    end
+    if (egress_last !== 1'b0)
+      fail($sformatf("egress_last is %b %0d cycles after the core reset ended, before the first egress beat",
+                     egress_last, cycle - reset_rise_cycle - 4));
+    stat_egress_last_idle++;
+  endfunction
+
   // Ready outputs and idle outputs while the core is in reset
   // At power-up rst_n has no falling edge, so the reset acts at the first rising edge and the
   // readies are judged from then, the other outputs from two edges later.
@@ -1143,6 +1165,7 @@ module tanana_xfr_tb;
     if (cycle - reset_rise_cycle > 2)
       check_known_outputs();
     check_ingress_written();
+    check_egress_last_after_reset();
     for (int p = 0; p < PARTITIONS; p++) begin
       if (me_cmd_ready[p] === 1'b1 || me_access_ready[p] === 1'b1)
         core_ready_seen[p] = 1;
@@ -2196,6 +2219,43 @@ module tanana_xfr_tb;
     quiesce();
     if (worst > 14)
       fail($sformatf("worst read latency %0d cycles is above 14", worst));
+    latency_writes();
+  endtask
+
+  // Uncontended writes of 1 to 8 beats from every offset[3:0], each read back by egress
+  task automatic latency_writes();
+    string line;
+    for (int n = 1; n <= 8; n++) begin
+      line = "";
+      for (int o = 0; o < 16; o++) begin
+        int p = (n + o) % PARTITIONS;
+        int t = (n * 5 + o) % THREADS;
+        int slot = 64 + (n * 16 + o) % 128;
+        int address = slot * 128 + 16 * test_random.range(0, 7) + test_random.range(0, 15);
+        int offset = o + 16 * test_random.range(0, 15);
+        int signal = test_random.range(0, 15);
+        int latency;
+        transfer x;
+        egress_request request;
+        fill_write_window(p, t, offset, 16 * n, test_random);
+        x = new_transfer(1, p, t, address, n, offset, signal);
+        x.probe = 0;
+        set_mask(p, t, 16'h1 << signal);
+        wait_cycles(2);
+        command_queue[p].push_back(x);
+        wait_transfer(x);
+        latency = int'(x.done_cycle - x.accept_cycle);
+        if (latency != write_wake_cycles(n, offset))
+          fail($sformatf("uncontended %0d-beat write at A=0x%04h offset %0d woke after %0d cycles, expected %0d", n,
+                         address, offset, latency, write_wake_cycles(n, offset)));
+        line = {line, $sformatf(" %2d", latency)};
+        egress_read(address >> 4, n, request);
+        clear_bits(p, t, 16'h1 << signal);
+        set_mask(p, t, 16'h0);
+      end
+      note($sformatf("write latency n=%0d, offset[3:0]=0..15:%s", n, line));
+    end
+    quiesce();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3485,11 +3545,10 @@ module tanana_xfr_tb;
     end
   endtask
 
-  // A write-back's completion leaves in the cycle after the edge at which the bank wrote its last beat, so
-  // that edge lies 3 or 4 edges before the wake (the interface's wording allows the cycle that starts at the
-  // edge or the next one). Reads from another partition race the write-back on its second beat. An
-  // uncontended read, which wakes 9 cycles after its handshake, reaches the bank at edge 5, so its data tells
-  // on which side of the last bank write it fell.
+  // A write-back's completion leaves in the cycle that starts at the edge at which the bank wrote its last
+  // beat, so that edge lies 3 edges before the wake. Reads from another partition race the write-back on its
+  // second beat. An uncontended read, which wakes 9 cycles after its handshake, reaches the bank at edge 5, so
+  // its data tells on which side of the last bank write it fell.
   task automatic model_two_beat_write_completion();
     int near_write = 0;
     int after_write = 0;
@@ -3526,9 +3585,10 @@ module tanana_xfr_tb;
     end
     note($sformatf("two_beat_write_completion: uncontended two-beat write-backs woke after %0d cycles from offset 0x00 and %0d from 0x08",
                    latency[0], latency[1]));
-    if (latency[1] != latency[0] + 1)
-      fail($sformatf("two_beat_write_completion: the marked write-back woke after %0d cycles and the unmarked one after %0d, but a marked write's bank writes and signal come one edge later",
-                     latency[1], latency[0]));
+    for (int marked = 0; marked < 2; marked++)
+      if (latency[marked] != write_wake_cycles(2, marked ? 'h08 : 'h00))
+        fail($sformatf("two_beat_write_completion: the uncontended write-back from offset 0x%02h woke after %0d cycles, expected %0d",
+                       marked ? 'h08 : 'h00, latency[marked], write_wake_cycles(2, marked ? 'h08 : 'h00)));
 
     note("model case two_beat_write_completion: reads of the second beat from partition 1 racing the write-back");
     for (int pass = 0; pass < 4; pass++) begin
@@ -3599,13 +3659,16 @@ module tanana_xfr_tb;
           fail($sformatf("two_beat_write_completion: the read of beat 0x%03h accepted in cycle %0d, at or after the write-back's wake in cycle %0d, returned the old beat",
                          beat, x.accept_cycle, wake));
         if (x.done_cycle - x.accept_cycle == 9) begin
-          if (bank_edge >= wake - 3 && outcome == 0)
-            fail($sformatf("two_beat_write_completion: an uncontended read reached beat 0x%03h at edge %0d and returned the old beat, but the write-back woke in cycle %0d, so the bank wrote the beat at edge %0d or earlier",
+          if (bank_edge == wake - 3)
+            fail($sformatf("two_beat_write_completion: an uncontended read reached beat 0x%03h at edge %0d, the edge at which the bank wrote it for the write-back that woke in cycle %0d",
+                           beat, bank_edge, wake));
+          if (bank_edge > wake - 3 && outcome == 0)
+            fail($sformatf("two_beat_write_completion: an uncontended read reached beat 0x%03h at edge %0d and returned the old beat, but the write-back woke in cycle %0d, so the bank wrote the beat at edge %0d",
                            beat, bank_edge, wake, wake - 3));
-          if (bank_edge <= wake - 5 && outcome == 1)
-            fail($sformatf("two_beat_write_completion: an uncontended read reached beat 0x%03h at edge %0d and returned the new beat, but the write-back woke in cycle %0d, so the bank wrote the beat at edge %0d or later",
-                           beat, bank_edge, wake, wake - 4));
-          if (bank_edge == wake - 4 || bank_edge == wake - 3)
+          if (bank_edge < wake - 3 && outcome == 1)
+            fail($sformatf("two_beat_write_completion: an uncontended read reached beat 0x%03h at edge %0d and returned the new beat, but the write-back woke in cycle %0d, so the bank wrote the beat at edge %0d",
+                           beat, bank_edge, wake, wake - 3));
+          if (bank_edge == wake - 4)
             near_write++;
           if (bank_edge == wake - 2)
             after_write++;
@@ -3619,7 +3682,7 @@ module tanana_xfr_tb;
       set_mask(0, 1, 16'h0000);
       quiesce();
     end
-    note($sformatf("two_beat_write_completion: %0d uncontended reads reached the bank 3 or 4 edges before the wake and %0d at 2 edges before it",
+    note($sformatf("two_beat_write_completion: %0d uncontended reads reached the bank 4 edges before the wake and %0d at 2 edges before it",
                    near_write, after_write));
     if (near_write == 0 || after_write == 0)
       fail("bench: two_beat_write_completion: no uncontended read reached the bank next to the last bank write");
@@ -3655,6 +3718,9 @@ module tanana_xfr_tb;
     command_queue[0].push_back(back);
     wait_transfer(back);
     write_latency = int'(back.done_cycle - back.accept_cycle);
+    if (write_latency != write_wake_cycles(2, 0))
+      fail($sformatf("full_arbiter_round: the uncontended two-beat write-back woke after %0d cycles, expected %0d",
+                     write_latency, write_wake_cycles(2, 0)));
     clear_bits(0, 2, 16'h0010);
     incoming = new;
     incoming.address = beat_in_bank(bank, 1);
@@ -3667,12 +3733,12 @@ module tanana_xfr_tb;
     set_mask(0, 2, 16'h0010);
     set_mask(1, 2, 16'h0010);
 
-    // The write-back's last grant comes 5 or 6 cycles before its wake, as its completion leaves in the cycle
-    // that starts at the edge of its last bank write or in the next one. A read asks in the third cycle after
-    // its handshake, and an ingress beat is granted 2 cycles before its ingress_written pulse. Each placement
-    // is tried until the three meet, and every try must keep each wait within the two other grants.
-    for (int attempt = 0; attempt < 4 && !met; attempt++) begin
-      int lead = (attempt == 0) ? 5 : (attempt == 1) ? 6 : (attempt == 2) ? 4 : 7;
+    // Place the three requests in one cycle. The write-back's last grant comes 5 cycles before its wake,
+    // because its completion leaves in the cycle that starts at the edge of its last bank write. A read asks
+    // in the third cycle after its handshake, and an ingress beat is granted 2 cycles before its
+    // ingress_written pulse.
+    begin
+      int lead = 5;
       fill_write_window(0, 2, 0, 32, test_random);
       back = new_transfer(1, 0, 2, 'h0200, 2, 0, 4);
       back.probe = 0;
@@ -3710,7 +3776,7 @@ module tanana_xfr_tb;
       set_mask(1, 2, 16'h0010);
     end
     if (!met)
-      fail("bench: full_arbiter_round: the three requests did not meet on the bank in one cycle");
+      fail("full_arbiter_round: the three requests did not meet on the bank in one cycle");
     expect_read_bytes(read, "full_arbiter_round");
     egress_read('h020, 2, request);
     egress_read(incoming.address, 1, request);
@@ -4616,6 +4682,8 @@ module tanana_xfr_tb;
              stat_operands_checked, stat_egress_checked, stat_ahb_checked, stat_probe_reads);
     $display("STAT stalls ingress %0d egress %0d egress-request %0d", stat_ingress_stall, stat_egress_stall,
              stat_egress_request_stall);
+    $display("STAT egress_last low after %0d core resets in %0d cycles before the first beat", stat_egress_last_resets,
+             stat_egress_last_idle);
     for (int p = 0; p < PARTITIONS; p++)
       $display("STAT partition %0d command-stall %0d access-stall %0d table-peak %0d", p, stat_cmd_stall[p],
                stat_access_stall[p], stat_table_peak[p]);

@@ -189,4 +189,10 @@ package xfr_bench_pkg;
   function automatic int read_span(int address, int beats);
     return ((address & 15) != 0) ? beats + 1 : beats;
   endfunction
+
+  // Cycles from an uncontended write's handshake to its wake. A marked write reads one more window row, so
+  // its pull beats, bank writes and signal come one cycle later.
+  function automatic int write_wake_cycles(int beats, int offset);
+    return ((offset & 15) != 0) ? 13 + beats : 12 + beats;
+  endfunction
 endpackage
