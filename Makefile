@@ -124,6 +124,7 @@ clean-top:
 include tools/equiv.mk
 -include flow/flat.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Tests and models
 

@@ -86,6 +86,7 @@ simulation and equivalence tools and their versions are listed in
 | `make checks` | scan shift simulation through every chain, four-state reset check, SLVT and hold-buffer shares |
 | `make flat-timing clock-report` | flat timing of both levels and the clock insertion report |
 | `make route-partition gds-partition views-partition`, `make cts-top` | the partition's back end and the top's clock tree |
+| `make handoff` | the hand-off views of each level in `build/handoff/xfr_partition/` and `build/handoff/tanana_xfr/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode), and `build/handoff/MANIFEST.txt` with their sha256 and the commit. It builds the routed top first where needed, and `make handoff-partition` writes the partition's views alone |
 | `tb/run.sh` | every bench run in Verilator; `tb/run.sh --four-state TEST` runs one in the four-state simulator |
 | `python3 -m pytest tests` | the reference model's and the floorplan check's tests |
 
