@@ -226,13 +226,14 @@ while {1} {
 # Hang each bank pair on the register tree through a buffer of its own
 # A bank clock pin loads 25 fF, as much as fifty flops, so a pair's two pins take a buffer at the
 # top of their pin channel, where both pins are. Its input goes to the tree net that puts the pins
-# closest to the target, 25 ps ahead of the top's flops. That is within the 50 ps that the banks may
+# closest to the target, 40 ps ahead of the top's flops. That is within the 50 ps that the banks may
 # lead, eases the banks' input hold, and gives the bank read to the push stations the time that the
-# request register to the banks loses. The nets within 100 um whose driver, with about 40 ps for the
+# request register to the banks loses. The nets within 200 um whose driver, with about 40 ps for the
 # buffer and 0.2 ps for each micron of wire, comes closest to the target are tried in turn, and each
-# trial is timed.
-set bank_lead 25.0
-set bank_reach 100.0
+# trial is timed. The banks at the ends of the spine lie up to 90 um beyond the last leaves of the
+# tree, so a reach of 100 um left the outer pairs 15 to 44 ps behind the target.
+set bank_lead 40.0
+set bank_reach 200.0
 set bank_stage 40.0
 set bank_wire 0.2
 set bank_trials 8

@@ -83,6 +83,36 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 # Build the grid and check that every supply pin reaches it
 pdngen
+
+# Trim the straps that reach past the die edge
+# The straps end half a rail width beyond the edge rows, and the router counts each such end on M7
+# as a shape outside the die. Rails and the metal of via stacks stay as they are, because trimmed
+# rails break the minimum width and the rectangle rule, and so do the M8 and M9 straps, whose
+# shapes are also the supply pins.
+set die_box [$block getDieArea]
+set top_routing_level [[[ord::get_db_tech] findLayer [lindex [split $top_signal_layers -] 1]] getRoutingLevel]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < 5 || $level > $top_routing_level} {
+                continue
+            }
+            set x0 [expr {max([$box xMin], [$die_box xMin])}]
+            set y0 [expr {max([$box yMin], [$die_box yMin])}]
+            set x1 [expr {min([$box xMax], [$die_box xMax])}]
+            set y1 [expr {min([$box yMax], [$die_box yMax])}]
+            if {[list $x0 $y0 $x1 $y1] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                continue
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType] [$box getDirection]
+            odb::dbSBox_destroy $box
+        }
+    }
+}
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

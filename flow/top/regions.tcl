@@ -53,9 +53,15 @@ proc input_logic {registers} {
 # plain. The placer keeps other cells out of a region, so each box is sized for its members near
 # the placement density. It spans the narrow side of its envelope, takes the length that its area
 # needs along the other side, and is centred on the anchor.
-set region_density 0.65
+set region_density 0.5
 
-proc make_region {name pattern exclude envelope anchor {with_input_logic 0}} {
+# Spread the crossbar multiplexers and the port logic thinner
+# A station multiplexer takes 1,024 bank read wires into 545 gates, and ingress and egress take the
+# ports' 290 wires. Packed at the common density, their pins left 3,800 routing violations.
+set multiplexer_density 0.3
+set port_logic_density 0.35
+
+proc make_region {name pattern exclude envelope anchor {with_input_logic 0} {density ""}} {
     set block [ord::get_db_block]
     set members {}
     foreach inst [$block getInsts] {
@@ -71,12 +77,15 @@ proc make_region {name pattern exclude envelope anchor {with_input_logic 0}} {
     if {$with_input_logic} {
         lappend members {*}[input_logic $members]
     }
-    make_cell_region $name $members $envelope $anchor
+    make_cell_region $name $members $envelope $anchor $density
 }
 
 # Make a region for a list of cells, and return its box
-proc make_cell_region {name members envelope anchor} {
+proc make_cell_region {name members envelope anchor {density ""}} {
     global region_density region_boxes
+    if {$density eq ""} {
+        set density $region_density
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set area 0.0
@@ -93,7 +102,7 @@ proc make_cell_region {name members envelope anchor} {
     }
     lassign $envelope x0 y0 x1 y1
     lassign $anchor anchor_x anchor_y
-    set needed [expr {$area / $region_density}]
+    set needed [expr {$area / $density}]
     if {$x1 - $x0 >= $y1 - $y0} {
         set half [expr {min($x1 - $x0, $needed / ($y1 - $y0)) / 2}]
         set x0 [expr {min(max($x0, $anchor_x - $half), $x1 - 2 * $half)}]
@@ -148,6 +157,23 @@ set bank_top [lindex $bank_boxes 0 3]
 # Find the hub between the two bank groups
 set hub_west [expr {[lindex $bank_boxes 3 2] + $macro_halo}]
 set hub_east [expr {[lindex $bank_boxes 4 0] - $macro_halo}]
+
+# Keep the mouths of the hub clear
+# About 1,400 nets of each bank group, the edge ports and the stations enter the hub at its ends.
+# With the ingress, egress and station logic packed against the west end, detailed routing left
+# 23,000 violations there. A soft blockage keeps the first placement out of an apron at each end,
+# and leaves it to the buffers that timing repair adds.
+set apron 16.2
+foreach {x0 x1} [list $hub_west [expr {$hub_west + $apron}] [expr {$hub_east - $apron}] $hub_east] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($bank_top * $dbu)}]]
+    $blockage setSoft
+}
+set gap_west $hub_west
+set gap_east $hub_east
+set hub_west [expr {$hub_west + $apron}]
+set hub_east [expr {$hub_east - $apron}]
+
 # The hub's regions keep to the height of the bank row, and leave the bands above and below it to
 # the push stations.
 set hub_envelope [list $hub_west $bank_bottom $hub_east $bank_top]
@@ -165,10 +191,16 @@ proc matching_input_logic {pattern} {
     input_logic $registers
 }
 
-# Ingress and egress at the hub's west end
-# Their ports' wires cross the west bank group once, and their bank requests and push station stay
-# with the other requesters.
-set west_box [make_region west_end {^u_(ingress|egress)\.} "" $hub_envelope [list $hub_west $spine_middle]]
+# Ingress in the column at the west end of the die, egress at the hub's west end
+# The ingress queue sits beside its ports, and only its bank request crosses the west group. The
+# egress output slots are its push station, so they stay in the hub, within one cycle of the banks.
+# With both in the hub, their 3 x 128 ingress and 6 x 128 egress registers crowded the mouth of the
+# hub, and detailed routing left 9,300 violations there. With the ingress queue in the column it
+# left 34.
+set column_envelope [list 0 $bank_bottom [expr {[lindex $bank_boxes 0 0] - $macro_halo}] $bank_top]
+make_region west_column {^u_ingress\.} "" $column_envelope [list 0 $spine_middle] 0 0.6
+set west_box [make_region west_end {^u_egress\.} "" $hub_envelope [list $hub_west $spine_middle] 0 \
+    $port_logic_density]
 set select_west [lindex $west_box 2]
 
 # Push station registers, one per partition
@@ -176,9 +208,12 @@ set select_west [lindex $west_box 2]
 # its push pins, so the push bus leaves the top on short wires. The band is only a few rows high,
 # and the crossbar multiplexer that feeds the station takes the read data of all eight banks, so
 # the multiplexer stands in the hub, in the partition's half, as near the push pins as the hub
-# allows. Only the station bus then runs to the band. With the multiplexer in the band, its wires
-# overflowed the band and spilled into the edge strip.
+# allows. With the multiplexer in the band, its wires overflowed the band and spilled into the edge
+# strip. Where the push pins lie over a bank group, the station register joins its multiplexer at
+# the hub's end, and the push bus takes the wire over the group in a cycle of its own: in the band
+# there, the bank read from the far group ran about 370 um in one cycle.
 set station_multiplexers {}
+set centre_west $select_west
 for {set partition 0} {$partition < 4} {incr partition} {
     set inst [$block findInst u_partition_$partition]
     set push_x {}
@@ -196,32 +231,38 @@ for {set partition 0} {$partition < 4} {incr partition} {
     }
     set push_centre [expr {([tcl::mathfunc::min {*}$push_x] + [tcl::mathfunc::max {*}$push_x]) / 2}]
     set pattern "^g_partition\\\[$partition\\\]\\.u_sequencer\\.push_"
-    dict set station_multiplexers $partition [list [matching_input_logic $pattern] $push_centre]
-    make_region push_station_$partition $pattern "" \
-        [list 0 [lindex $band 0] $die_width [lindex $band 1]] [list $push_centre 0]
-}
-
-# Place the west partitions' multiplexers beside ingress and egress
-foreach partition {0 2} {
-    lassign [dict get $station_multiplexers $partition] cells push_centre
     set envelope [expr {$partition < 2 ? $hub_north : $hub_south}]
-    lset envelope 0 $select_west
-    make_cell_region push_select_$partition $cells $envelope [list [expr {max($push_centre, $select_west)}] 0]
-}
-
-# Place the east partitions' multiplexers under their push pins
-foreach partition {1 3} {
-    lassign [dict get $station_multiplexers $partition] cells push_centre
-    set envelope [expr {$partition < 2 ? $hub_north : $hub_south}]
-    make_cell_region push_select_$partition $cells $envelope [list $push_centre 0]
+    if {$push_centre < $gap_west} {
+        lset envelope 0 $select_west
+        set box [make_region push_station_$partition $pattern "" $envelope [list $select_west 0] 1 $multiplexer_density]
+        set centre_west [expr {max($centre_west, [lindex $box 2])}]
+    } elseif {$push_centre < $gap_east} {
+        set multiplexer [matching_input_logic $pattern]
+        make_region push_station_$partition $pattern "" \
+            [list $gap_west [lindex $band 0] $gap_east [lindex $band 1]] [list $push_centre 0]
+        dict set station_multiplexers $partition [list $multiplexer $push_centre $envelope]
+    } else {
+        error "push pins of partition $partition lie east of the hub, where no station is planned"
+    }
 }
 
 # Register block, its requester and its synchronizers at the hub's east end
 # The event counters stay free. Their events come from ingress, egress and the completions in the
 # same cycle, and only a snapshot crosses to the register block, by handshake. Fenced at the far end
 # of the spine, the ingress event path crossed the whole spine and missed by 558 ps before repair.
-make_region east_end {^u_(ahb_registers|register_access|fabric_reset_sync|core_flag_sync)\.} "" \
-    $hub_envelope [list $hub_east $spine_middle]
+set east_box [make_region east_end {^u_(ahb_registers|register_access|fabric_reset_sync|core_flag_sync)\.} "" \
+    $hub_envelope [list $hub_east $spine_middle]]
+set select_east [lindex $east_box 0]
+
+# Place the other stations' multiplexers in the hub under their push pins, west of the register block
+set centre_east $select_east
+dict for {partition entry} $station_multiplexers {
+    lassign $entry cells push_centre envelope
+    lset envelope 2 $select_east
+    set box [make_cell_region push_select_$partition $cells $envelope [list [expr {min($push_centre, $select_east)}] 0] \
+        $multiplexer_density]
+    set centre_east [expr {min($centre_east, [lindex $box 0])}]
+}
 
 # Sequencers, arbiters, bank request registers and pull buffers at the hub centre
 # The grant loop and the request register run to every bank in one cycle, so they share the middle
@@ -230,5 +271,6 @@ make_region east_end {^u_(ahb_registers|register_access|fabric_reset_sync|core_f
 # bank path, which has the slack. Left free, each data bit was buffered as one tree over all eight
 # banks and missed by up to 107 ps. A pull buffer stays beside the multiplexer that reads its eight
 # slots. Held at the hub's east end, the east partitions' slots sent 2,048 wires to the centre.
+set centre_envelope [list $centre_west $bank_bottom $centre_east $bank_top]
 make_region spine_centre {^(g_partition\[\d\]\.u_sequencer|g_bank\[\d\]\.u_arbiter)\.} "" \
-    $hub_envelope [list [expr {$die_width / 2}] $spine_middle] 1
+    $centre_envelope [list [expr {$die_width / 2}] $spine_middle] 1

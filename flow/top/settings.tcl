@@ -7,7 +7,7 @@ set top_supply_layers {M8 M9}
 
 # Floorplan
 set most_partition_channel 8.0
-set edge_strip_rows 16
+set edge_strip_rows 8
 
 # Scan chains by clock
 set top_chain_counts {clk 8 hclk 1}

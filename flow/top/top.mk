@@ -13,7 +13,8 @@ TOP_PARTITION_LATENCY := $(wildcard $(PARTITION)/reports/route_insertion.txt $(P
 # Run the top's stages on 8 threads, pinned so that they repeat
 # The count is private to these targets, so a partition stage that they call for keeps its own.
 TOP_THREADS := 8
-$(TOP)/floorplan.odb $(TOP)/scan.odb $(TOP)/placed.odb $(TOP)/cts.odb $(TOP)/final.odb: private THREADS := $(TOP_THREADS)
+$(TOP)/floorplan.odb $(TOP)/scan.odb $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/cts.odb $(TOP)/routed.odb $(TOP)/routed.spef \
+	$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: private THREADS := $(TOP_THREADS)
 
 $(TOP)/stamps/floorplan: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl \
 		flow/top/pins.tcl flow/top/pdn.tcl constraints/tanana_xfr.sdc $(SETTINGS)
@@ -61,7 +62,7 @@ PYTHON_EXE ?= python3
 TOP_BACKEND_SCRIPTS := flow/top/corners.tcl flow/top/insertion.tcl flow/top/summary.tcl flow/top/layout_constraints.tcl \
 	flow/top/settings.tcl
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top eco-top gds-top
 
 # Clock tree and timing repair
 
@@ -80,9 +81,19 @@ $(TOP)/stamps/route: $(TOP)/cts.odb $(TOP_PARTITION_VIEWS) $(TOP_PARTITION_LATEN
 		flow/top/route.tcl constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/route
+$(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/stamps/route
 	$(call run_stage,flow/top/route.tcl,tanana_xfr)
 	@cat $(dir $@)reports/route_summary.txt
+
+# Timing ECO on the extracted wires of the routed top
+
+$(TOP)/stamps/eco: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_PARTITION_VIEWS) $(TOP_PARTITION_LATENCY) \
+		$(TOP_BACKEND_SCRIPTS) flow/top/eco.tcl constraints/tanana_xfr.sdc $(SETTINGS)
+	$(stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/eco
+	$(call run_stage,flow/top/eco.tcl,tanana_xfr)
+	@cat $(dir $@)reports/eco_summary.txt
 
 # Stream the routed top with the kit's cells and the partition's GDS
 
@@ -96,7 +107,8 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 	@$(STAGE_LOG_CHECK) $(TOP)/logs/gds.log
 
 cts-top: $(TOP)/cts.odb
-route-top: $(TOP)/final.odb
+route-top: $(TOP)/routed.odb
+eco-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
 # Partition port budgets from both levels' clock trees
