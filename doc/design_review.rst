@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone.
 Each finding was shown with a concrete case, and the plan
-was changed as its fix says. The rows R2-1 to R2-5 come from a second review of the changed plan, and
-rows starting with L from the layout runs. A serious finding breaks the
+was changed as its fix says. The rows R2-1 to R2-5 come from a second review of the changed plan,
+rows starting with L from the layout runs, and the rows R3-1 to R3-5 from a third review, of the
+floorplan that moved the banks to the ends of the spine. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -238,13 +239,77 @@ been run and passed, with the record named.
        and the banks M1 to M4. Every bank's data runs to and from the spine
        centre, so the demand exceeds the capacity even with an ideal layout.
      - serious
-     - Planned: select the bank write data at each bank from the requesters'
-       held data with only the owner and address registered at the centre,
-       and make the push crossbar one bus per station along the spine, about
-       1,700 nets at the worst cut. This changes the architecture and is
-       reviewed before its RTL.
-     - Global route of the top with no overflow, in runs/.
-     - open
+     - The banks stand at the ends of the spine, where only their own buses,
+       the edge ports and the west partitions' push buses cross them, and
+       the hub between the groups holds every requester, the arbiters, the
+       pull buffers and the station multiplexers. The RTL is unchanged. The
+       bus-per-station change that was first planned would still have
+       carried about 1,700 nets over a bank near the centre.
+     - Global route of the placed top, and the nets across a cut through
+       each bank (runs/2026-12-20-top-floorplan-ends).
+     - run (no overflow, 1,425 nets at the busiest bank)
+   * - L-2
+     - The first detailed routing of the moved floorplan left 28,119
+       violations, 23,000 of them where the hub meets the west group. About
+       1,400 nets of the group, its ports and the west stations enter the
+       hub there, and ingress, egress and the station multiplexers were
+       packed against that edge. Global routing also came out up to 547
+       tracks short at the west group's inner bank.
+     - serious
+     - The first 16.2 um of each end of the hub are kept free of logic, the
+       multiplexer and port regions are spread thinner, the ingress queue
+       stands in the west column beside its ports, and the port-buffer
+       strips are 8 rows high, which gives the spine 4.32 um more for the
+       bands over the banks.
+     - Detailed routing of the top (runs/2026-12-20-top-floorplan-ends).
+     - run (no routing violation left)
+   * - R3-1
+     - The moved floorplan left two facing pairs in each group, so the bank
+       nearest the hub (R0 in the west group) has its pins on the side away
+       from the hub, and its own bus crosses it. With the scan, reset and
+       clock ports, a cut through it carries about 1,740 nets, 87 to 104% of
+       its horizontal tracks, against the 798 first counted.
+     - serious
+     - The bank nearest the hub in each group faces the hub (MY in the west
+       group, R0 in the east), which takes its bus off the cut.
+     - Global route of the placed top and the cut counts
+       (runs/2026-12-20-top-floorplan-ends).
+     - run (1,425 nets west, 1,262 east, no overflow)
+   * - R3-2
+     - The bank read to the farthest push station runs about 370 um (east
+       group's read pins to the station of partition 0), not 275 um. At
+       1.16 ps/um with derate it leaves about -25 ps without the bank clock
+       lead and +25 ps with 50 ps of lead.
+     - moderate
+     - The station registers of partitions 0 and 2 stand with their
+       multiplexers at the west end of the hub, which brings the path to
+       about 300 um and puts the wire over the west group into the push bus's
+       own cycle. The bank clock pins lead the top's flops by 40 ps.
+     - Setup of the bank to push station paths at SS after routing, in
+       runs/.
+     - written
+   * - R3-3
+     - The plan's table gave a spine of 94.68 um, but 185.76 - 2 x (41.58 +
+       4.32) is 93.96 um.
+     - minor
+     - The table is corrected. The floorplan computes the spine from the
+       partition abstract and never read the table.
+     - none needed
+     - fixed
+   * - R3-4
+     - The power density over a partition (1.77 W/mm2) used the first core
+       estimate. On the present core it is 1.63 W/mm2.
+     - minor
+     - The figure is corrected.
+     - none needed
+     - fixed
+   * - R3-5
+     - The plan's list of what the hub holds left out the pull buffers and
+       the station multiplexers of the east partitions.
+     - minor
+     - The list names them.
+     - none needed
+     - fixed
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

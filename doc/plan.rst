@@ -230,7 +230,7 @@ cycle 3 + k when nothing contends.
      - bank
    * - 6
      - push station register, beat 0
-     - top, in line with the partition
+     - top, under the push pins or at the nearer end of the hub
    * - 7
      - push input register, beat 0
      - partition
@@ -511,11 +511,11 @@ therefore made wider, and its height follows from its area.
      - the 7.452 um that the rounding leaves, less 0.270 um that puts the
        east partitions on the grids of their sites and pins (below)
    * - Port-buffer strip
-     - 4.32 um
-     - 16 rows between each partition and the die edge
+     - 2.16 um
+     - 8 rows between each partition and the die edge
    * - Spine height
-     - 93.96 um
-     - 185.76 - 2 x (41.58 + 4.32)
+     - 98.28 um
+     - 185.76 - 2 x (41.58 + 2.16)
 
 After the scan swap each flop grows from 0.2916 to 0.3645 um2, which takes a
 partition to about 61% before the clock tree. The top's own logic synthesized
@@ -540,7 +540,9 @@ This leaves 0.270 um between them and the east edge.
 
 The spine runs across the whole width. Four banks form a group of 90.64 um at
 each end of the spine, 10.8 um from the die edge, which leaves a column there
-for the port buffers and the clock port's buffer. In a group the banks stand
+for the port buffers and the clock port's buffer. The west column also holds
+the ingress queue beside its ports, so that only its bank request crosses the
+west group. In a group the banks stand
 in pairs with a pin channel of 10.8 um between them and 2.16 um between the
 pairs. The outer pair faces its channel (MY and R0 in the west group). The
 bank nearest the hub faces the hub, and its neighbour faces the channel
@@ -548,19 +550,25 @@ between them, so the west group reads MY, R0, MY, MY and the east group R0,
 R0, MY, R0 from west to east. The channels hold the address and write-data
 drivers.
 
-Between the groups lies the hub, 168.6 um wide. From west to east it holds
-ingress and egress, the multiplexers of the west partitions' push stations,
-the sequencers, pull buffers, arbiters and bank request registers at the
-centre, the multiplexers of the east partitions' push stations and the
-register block with its synchronizers. Each pull buffer stands beside the
-multiplexer that reads its slots, so only the pull bus runs from the partition's
-pull pins to the centre. The farthest bank pins are about 195 um from the die
+Between the groups lies the hub, 168.6 um wide. About 1,400 nets of each
+group, its edge ports and stations enter the hub at its ends, so the first
+16.2 um at each end are kept free of logic for their wires and repeaters.
+From west to east the hub then holds egress, whose output slots are its push
+station, the push stations of partitions 0 and 2 with their multiplexers, the
+sequencers, pull buffers, arbiters and bank request registers at the centre,
+the multiplexers of the east partitions' push stations and the register block
+with its synchronizers. Each pull buffer stands beside the multiplexer that
+reads its slots, so only the pull bus runs from the partition's pull pins to
+the centre. The farthest bank pins are about 195 um from the die
 centre.
 
 The banks block M1 to M4 and M5 and M7 run north to south, so over a bank only
 M6 carries wires east to west, besides the bands above and below the bank row.
 The router counts about 2,100 horizontal tracks at a cut through a bank, and
-about 5,700 at a cut through the hub. The banks therefore stand where little
+about 5,700 at a cut through the hub. The port-buffer strips between the
+partitions and the die edge are 8 rows high, which leaves the spine 4.32 um
+more for the bands above and below the banks. With strips of 16 rows, global
+routing came out up to 547 tracks short at the west group's inner bank. The banks therefore stand where little
 crosses them. At the bank of the west group nearest the hub the crossing nets
 are the buses of the three banks further west (3 x 266 = 798 for read data,
 write data, address and control), the ingress and egress ports (about 290) and
@@ -571,10 +579,13 @@ pull buses of partitions 1 and 3 (2 x 133) and the AHB-Lite ports, about
 nets, because every bank bus and every station bus ran over the banks to the
 centre.
 
-Each partition's push station register sits in the band between the banks and
-that partition, under its push pins. The band is ten rows high, so the
-crossbar multiplexer that feeds a station stands in the hub, in the
-partition's half, and only the station bus runs to the band.
+The push station registers of partitions 1 and 3 sit in the band between the
+banks and their partition, under the push pins. The band is 18 rows high, so
+the crossbar multiplexer that feeds a station stands in the hub, in the
+partition's half, and only the station bus runs to the band. The push pins of
+partitions 0 and 2 lie over the west group, so their station registers stand
+with their multiplexers at the west end of the hub, and the push bus crosses
+the group in a cycle of its own.
 
 Partitions 0 and 1 sit on the north edge, placed R0, and 2 and 3 on the south
 edge, placed MX, so every partition faces its microengine. Inside a partition
@@ -688,7 +699,7 @@ feed point for each rail on a 50 um grid under a 16 um pad.
      - 6 mW
      - 48 mW
 
-The window macros alone put 1.77 W/mm2 over a partition and the banks
+The window macros alone put 1.63 W/mm2 over a partition and the banks
 1.38 W/mm2 over the spine on average, 3.2 W/mm2 over a bank pair, before any
 logic. Static IR drop is limited to 3% per rail, and the drops of the two
 levels add. The 3% is split as 0.5% (3.5 mV at the typical 0.7 V) for a
@@ -731,7 +742,7 @@ at each partition pin, follow after the clock trees and replace them.
      - Max
      - Min
    * - ``me_`` inputs
-     - 336 ps outside the block, then the port buffer and 4.32 um of wire
+     - 336 ps outside the block, then the port buffer and 2.16 um of wire
        (20 ps)
      - 356 ps
      - 0 ps

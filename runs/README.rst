@@ -193,3 +193,53 @@ out the tap cells.
      - \-
      - \-
      - `flat timing <2026-12-20-flat-timing.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - global route, banks at the ends, stopped at the repair
+     - -253.6
+     - -33,179.1
+     - -42.7 (FF)
+     - 0 tracks (4,875 after repair)
+     - \-
+     - \-
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - detailed route, hub crowded
+     - -44.8
+     - -147.9
+     - -9.2 (FF)
+     - 1 track
+     - 3,846
+     - \-
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - routing, ingress at the west edge
+     - -21.4
+     - -161.5
+     - +5.4 (FF)
+     - 0 tracks
+     - 0
+     - 49,801
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - timing ECO on the routed top
+     - -12.8
+     - -98.1
+     - +9.4 (FF)
+     - 0 tracks
+     - 0
+     - 49,832
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - flat, both levels
+     - both levels routed and extracted
+     - -20.5
+     - -182.5
+     - +9.4 (FF)
+     - \-
+     - \-
+     - \-
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_

@@ -1,8 +1,12 @@
-include = "signoff/tanana_xfr.limits.toml"
+include = ["signoff/tanana_xfr.limits.toml", "build/top/power_sources.toml"]
 design = "designs/tanana_xfr.json"
+# The top holds four partitions and 26,000 cells of its own, so its tools get three times the time.
+patience = 3
 
 [files]
 synth = "build/top/synth/tanana_xfr.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +29,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "xfr_partition"
 lef = "build/partition/views/xfr_partition.lef"
+gds = "build/partition/final.gds"
 lib = { slow = "build/partition/views/xfr_partition_SS.lib", typical = "build/partition/views/xfr_partition_TT.lib", fast = "build/partition/views/xfr_partition_FF.lib" }
 
 # scan ports in functional mode: the tester's pins, held to the ingress budget
@@ -39,3 +44,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# AHB-Lite transfer kind
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, as the interface specification states, so only htrans[1] is read"
+
+# Resets, synchronized in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_flag_sync.first_stage", "u_core_flag_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk, and once more on hclk for the register block's core-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the fabric reset is asserted asynchronously and released through a two-flop synchronizer on hclk"
+
+# Register access handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.access_request", "u_ahb_registers.count_enable_q", "u_register_access.access_acknowledge"]
+reason = "the request and acknowledge of the indirect-access handshake and the counter enable are level signals, each taken through a two-flop synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.access_operation", "u_ahb_registers.access_address", "u_ahb_registers.access_data"]
+to = ["u_register_access.operation_q", "u_register_access.address_q", "u_register_access.data_q"]
+reason = "held by the register block from the request until the acknowledge, and captured on clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.response_data", "u_register_access.snapshot_data"]
+to = ["u_ahb_registers.g_buffer_data[*].data_q", "u_ahb_registers.counter_value_q"]
+reason = "held by the core side from its acknowledge until the next request, and captured on hclk when the synchronized acknowledge arrives"

@@ -62,7 +62,7 @@ PYTHON_EXE ?= python3
 TOP_BACKEND_SCRIPTS := flow/top/corners.tcl flow/top/insertion.tcl flow/top/summary.tcl flow/top/layout_constraints.tcl \
 	flow/top/settings.tcl
 
-.PHONY: cts-top route-top eco-top gds-top
+.PHONY: cts-top route-top eco-top gds-top picture-routed-top
 
 # Clock tree and timing repair
 
@@ -105,6 +105,15 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 	$(PYTHON_EXE) flow/top/gds.py --def $(TOP)/final.def --partition-lef $(PARTITION_VIEW_FOLDER)/xfr_partition.lef \
 		--partition-gds $(PARTITION)/final.gds --out $@ > $(TOP)/logs/gds.log 2>&1 || (tail -n 3 $(TOP)/logs/gds.log; exit 1)
 	@$(STAGE_LOG_CHECK) $(TOP)/logs/gds.log
+
+# Picture of the routed top
+
+$(TOP)/reports/final.png: $(TOP)/final.def $(PARTITION_VIEW_FOLDER)/xfr_partition.lef flow/top/picture.tcl
+	@echo "picture of the routed tanana_xfr"
+	STAGE=final PICTURE_WIDTH=900 RESULTS=$(TOP)/ $(PICTURE) flow/top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
+	@test -s $@
+
+picture-routed-top: $(TOP)/reports/final.png
 
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/routed.odb
