@@ -198,13 +198,17 @@ proc add_pad {name inst} {
 # Balance the top's flops against the partition flops at the slow corner
 # The top's flops should be clocked L after the partition pins. The side that runs early gets one
 # more buffer at a time, at its root, until the offset is within the tolerance or changes sign.
+# The bank buffers hung on the tree below, its repair and the extracted wires then bring the top's
+# flops 15 to 19 ps later than this balance reads, so the balance aims that much early.
 set balance_tolerance 10.0
+set extraction_allowance 17.0
 set mean_latency [lindex [dict get $latency SS] 1]
 set pads 0
 while {1} {
     set offset [expr {[mean_slow_arrival $flop_sample] - [mean_slow_arrival $partition_pin_names]}]
-    set error [expr {$offset - $mean_latency}]
-    puts [format "Clock tree: top flops %.1f ps after the partition pins at SS, against L of %.1f ps" $offset $mean_latency]
+    set error [expr {$offset + $extraction_allowance - $mean_latency}]
+    puts [format "Clock tree: top flops %.1f ps after the partition pins at SS, against L of %.1f ps less %.1f ps" \
+        $offset $mean_latency $extraction_allowance]
     if {abs($error) <= $balance_tolerance || ([info exists last_error] && $error * $last_error < 0) || $pads >= 4} {
         break
     }

@@ -121,14 +121,15 @@ eco-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
 # Partition port budgets from both levels' clock trees
-# The partition's reference terms come from its routed database, the rest from the top's tree. The budgets
-# file is kept in constraints/, where the partition's constraints read it.
+# The partition's reference terms come from its routed database, the rest from the routed top. The budgets
+# file is kept in constraints/ beside the partition's own constraints, which do not read it yet: the
+# partition was closed against its first estimates.
 
 PARTITION_BUDGETS := constraints/xfr_partition_budgets.sdc
 
 .PHONY: budgets
 
-$(TOP)/stamps/budgets: $(TOP)/cts.odb $(PARTITION)/final.odb $(PARTITION)/final.spef $(TOP_PARTITION_VIEWS) \
+$(TOP)/stamps/budgets: $(TOP)/final.odb $(TOP)/final.spef $(PARTITION)/final.odb $(PARTITION)/final.spef $(TOP_PARTITION_VIEWS) \
 		scripts/partition_reference.tcl scripts/partition_budgets.tcl flow/partition/corners.tcl flow/top/corners.tcl \
 		constraints/tanana_xfr.sdc constraints/xfr_partition.sdc $(SETTINGS)
 	$(stamp)
