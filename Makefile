@@ -32,7 +32,8 @@ endef
 .PHONY: all synth-partition floorplan-partition scan-partition place-partition abstract-partition \
 	picture-partition synth-top test signoff model clean-partition clean-top
 
-all: place-partition abstract-partition synth-top
+# Build both levels to GDS and write the hand-off views
+all: handoff
 
 # Partition
 

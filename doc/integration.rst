@@ -142,8 +142,9 @@ testbench, which has not been run yet.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, and none of them is
-committed. None has been built yet.
+``make handoff`` builds these views from a clean checkout into
+``build/handoff/``, one folder a level, with a manifest of their sha256 and the
+commit. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -154,12 +155,12 @@ committed. None has been built yet.
    * - GDS
      - merged layout of the top with its four partitions
    * - LEF
-     - abstract of ``tanana_xfr``, 371.52 x 185.76 um, with its pins, obstructions
-       on M1 to M7 and supply pins on M9
+     - abstract of ``tanana_xfr``, 371.52 x 185.76 um, with its pins,
+       obstructions over the whole die and supply pins on M8 and M9
    * - Liberty
-     - timing model of ``tanana_xfr``, one file for each corner, slow (SS,
-       0.63 V, 100 C) and fast, written without a driving cell on the clock
-       port
+     - timing model of ``tanana_xfr`` for ``func``, one file for each corner
+       (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own
+       without a driving cell on the ports
    * - Netlist
      - Verilog of the top and of the partition, with the scan chains
        stitched
@@ -173,8 +174,8 @@ committed. None has been built yet.
 What is not yet signed off
 --------------------------
 
-The block is not yet signed off. No layout has been built, and no timing,
-power or IR-drop figure has been measured. Every size, delay and power on
-this page is planned or estimated, and figures that rest on the memories'
-typical-only models stay estimates after layout. What is open is listed in
+The block is not yet signed off. Both levels are routed, and the figures
+measured on them are in the README and the run records. Figures that rest on
+the memories' typical-only models are estimates. The port budgets in the
+section above are the specification's. What is open is listed in
 signoff/pending.
