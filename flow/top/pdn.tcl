@@ -34,7 +34,7 @@ set dense_bands [list \
     [list [expr {$die_height - $edge_strip - $partition_height}] [expr {$die_height - $edge_strip}]]]
 set dense_width 2.0
 set light_width 1.2
-set slots [expr {int(floor($die_height / $mesh_pitch))}]
+set slots [expr {int(floor(($die_height - 2 * $edge_strip) / $mesh_pitch))}]
 set slot_start [expr {($die_height - $slots * $mesh_pitch) / 2}]
 set runs {}
 for {set slot 0} {$slot < $slots} {incr slot} {
@@ -56,6 +56,18 @@ foreach run $runs {
     set offset [expr {$slot_start + $first * $mesh_pitch + ($mesh_pitch / 2 - $width) / 2}]
     add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
         -pitch $mesh_pitch -offset $offset -number_of_straps $count
+}
+
+# Give each port-buffer strip an M8 strap pair of its own
+# The slots above leave the strips out. A strip lies under no partition grid, so without a pair
+# over it the port buffers' current ran along its M6 straps to the channel between the partitions,
+# and sign-off read 57.7 mV of drop at the far end of the south strip.
+set strip_width 0.7
+set strip_spacing 0.5
+set strip_margin [expr {($edge_strip - 2 * $strip_width - $strip_spacing) / 2}]
+foreach strip_bottom [list 0 [expr {$die_height - $edge_strip}]] {
+    add_pdn_stripe -grid core -layer M8 -width $strip_width -spacing $strip_spacing -pitch $mesh_pitch \
+        -offset [expr {$strip_bottom + $strip_margin}] -number_of_straps 1
 }
 
 # Join the core grid's layers
