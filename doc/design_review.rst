@@ -121,8 +121,9 @@ been run and passed, with the record named.
        M8 and M9 straps are widened over the dense bands.
      - Sign-off ``ir`` at each level, with the bump feed points and the stated
        macro powers.
-     - run at the partition (0.42%, runs/2026-12-20-partition-route), top
-       planned
+     - run at the partition (0.42%, runs/2026-12-20-partition-route). The
+       top fails (VDD 5.5%, VSS 6.8% at the partitions, VSS 4.6% on its own
+       cells, runs/2026-12-20-top-floorplan-ends)
    * - DR-9
      - The grant loop from a requester at the east end to the west-most bank
        and back is about 680 um of wire plus arbitration, 860 to 940 ps at the
@@ -133,8 +134,8 @@ been run and passed, with the record named.
        pipeline gains one stage.
      - Placed timing of the grant loop at the slow corner after global
        placement, in runs/.
-     - run (+70.8 ps placed, +52.0 ps in flat timing after the clock tree,
-       runs/2026-12-20-top-placement and 2026-12-20-flat-timing)
+     - run (+70.8 ps placed, +16.8 ps in flat timing of both routed levels,
+       runs/2026-12-20-top-placement and 2026-12-20-top-floorplan-ends)
    * - DR-10
      - ``hresetn`` pulses for two cycles while an indirect read is open. The
        core side still answers, and its late acknowledge ends the first
@@ -285,9 +286,9 @@ been run and passed, with the record named.
        multiplexers at the west end of the hub, which brings the path to
        about 300 um and puts the wire over the west group into the push bus's
        own cycle. The bank clock pins lead the top's flops by 40 ps.
-     - Setup of the bank to push station paths at SS after routing, in
-       runs/.
-     - written
+     - Setup of the bank to push station paths at SS in flat timing of both
+       routed levels (runs/2026-12-20-top-floorplan-ends).
+     - run (+14.9 ps at the worst station)
    * - R3-3
      - The plan's table gave a spine of 94.68 um, but 185.76 - 2 x (41.58 +
        4.32) is 93.96 um.
@@ -329,7 +330,7 @@ Risks noted without a shown failure:
        10% limit. The bank clock pins may lead the top's flops for this
        reason.
      - Hold-buffer share script on the final top netlist.
-     - 1.8% after the top's clock tree, final netlist planned
+     - 2.2% on the routed top (make checks)
    * - A partition of 177 x 38 um may land slightly above 56% at the
        floorplan.
      - The partition floorplan sizes the core from the synthesized area,

@@ -177,7 +177,63 @@ The single-cycle paths read +119.5 ps (request register to bank pins), +5.2 ps
 at SS. Across both levels the clock spread is 90.4 ps at SS, 73.4 ps at TT and
 65.1 ps at FF, against 100 ps, and the latest arrival 407.7 ps against 595 ps.
 
+Balance for the routed tree
+---------------------------
+
+The clock tree stage balances the top's flops against the partition flops
+before the bank buffers are hung on the register tree. Those buffers, the
+repair and the extracted wires then brought the top's flops 15 to 19 ps later
+than the balance read (+171.4 ps after the partition pins against L of
+162.9 ps), so the input budgets of the ``meP_`` ports, which count from the
+top's mean arrival, lost that much. The balance now aims 17 ps early and adds
+no pad ahead of the register root.
+
+Power grid over the strips
+--------------------------
+
+The first whole sign-off run of the routed top failed only in ``ir``: 8.2% of
+VDD drop at the far end of the south strip and 7.5% of VSS at a partition. The
+8-row strips lay between the slots of the M8 mesh, so the port buffers there
+were fed along the M6 straps from the channel between the partitions. Each
+strip now has an M8 strap pair of its own.
+
+.. list-table:: The routed top after both changes (make eco-top, commit 2dfd11d)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Routing violations
+     - 0
+   * - Setup at SS, the flow's extraction, after the ECO
+     - -2.2 ps on 2 endpoints
+   * - Setup at SS and hold at FF, sign-off
+     - +2.7 ps, +9.3 ps
+   * - Flat timing, func at SS (setup, hold) and FF (hold)
+     - +0.7 ps, +30.2 ps, +9.8 ps
+   * - Flat timing, shift at SS and FF (worst hold)
+     - +30.2 ps, +9.8 ps
+   * - Clock spread across both levels at SS, TT, FF
+     - 78.8, 58.5, 49.3 ps
+   * - Latest clock arrival at SS, TT, FF
+     - 382.6, 298.7, 254.2 ps
+   * - Bank read to the worst push station, grant loop, request register to bank pins (flat, SS)
+     - +14.9, +16.8, +103.7 ps
+   * - Hold buffers, share of the top's cell area
+     - 2.2%
+   * - Static drop, sign-off (limit 2.5%)
+     - VDD 5.5%, VSS 6.8%, both at a partition
+
+In the sign-off drop the partitions' own current, 41.6 mW each, enters the
+top's grid at the M6 supply straps nearest each partition's centre, where the
+M6 segments carry up to 4 mA each, so the worst drop is at those points (38.6
+mV on VDD, 47.5 mV on VSS). The partition spreads that current over eight M6
+straps across its width. On the top's own cells the worst drop is 17.8 mV on
+VDD (2.5%, north strip) and 32.2 mV on VSS (4.6%, south strip), where the
+nearest ground bumps lie 41 um away, because the ground bumps take only three
+of the seven 25 um rows of the bump grid.
+
 What was not run
 ----------------
 
-The partition was not rebuilt to the measured budgets.
+The partition was not rebuilt to the measured budgets, and the power grid was
+not changed further for the drop at the partitions and in the strips.

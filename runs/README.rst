@@ -243,3 +243,33 @@ out the tap cells.
      - \-
      - \-
      - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - sign-off, slack met, failed in ir (8.2% VDD in the south strip)
+     - \-
+     - 0
+     - \-
+     - 0 tracks
+     - 0
+     - \-
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - tanana_xfr
+     - timing ECO, M8 straps over the strips
+     - -2.2
+     - -4.3
+     - +9.8 (FF)
+     - 0 tracks
+     - 0
+     - 49,620
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-20
+     - flat, both levels
+     - both levels routed and extracted, after the balance
+     - +0.7
+     - 0
+     - +9.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
