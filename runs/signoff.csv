@@ -1,4 +1,19 @@
 name,figure,value
+tanana_xfr,bench_packet_interval_cycles,8
+tanana_xfr,bench_read_latency_cycles,13
+tanana_xfr,cell_area_um2,7917.73
+tanana_xfr,core_area_um2,69013.6
+tanana_xfr,die_area_um2,69013.6
+tanana_xfr,excepted_endpoints,1293
+tanana_xfr,exceptions,8
+tanana_xfr,hold_slack_ns,0.00926
+tanana_xfr,max_delays_ns,16.26
+tanana_xfr,period_ns,0.84
+tanana_xfr,power_mw,258.516
+tanana_xfr,setup_slack_ns,0.002655
+tanana_xfr,synth_cells,26362
+tanana_xfr,timed_endpoints,43837
+tanana_xfr,wire_length_um,983596
 xfr_partition,bench_packet_interval_cycles,8
 xfr_partition,bench_read_latency_cycles,13
 xfr_partition,cell_area_um2,3655.45
