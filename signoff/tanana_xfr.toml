@@ -1,4 +1,4 @@
-include = ["signoff/tanana_xfr.limits.toml", "build/top/power_sources.toml"]
+include = ["signoff/tanana_xfr.limits.toml", "signoff/tanana_xfr.bumps.toml"]
 design = "designs/tanana_xfr.json"
 # The top holds four partitions and 26,000 cells of its own, so its tools get three times the time.
 patience = 3

@@ -162,6 +162,8 @@ for {set column 0} {$column <= $columns} {incr column} {
 }
 file mkdir $results
 set sources_file [open $results/power_sources.toml w]
+puts $sources_file "# Bump feed points of the top, written by flow/top/pdn.tcl at the floorplan"
+puts $sources_file "# The floorplan stage stops when signoff/tanana_xfr.bumps.toml differs from this file."
 puts $sources_file "\[power\]"
 foreach net_name {VDD VSS} {
     puts $sources_file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"

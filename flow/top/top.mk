@@ -23,6 +23,8 @@ $(TOP)/stamps/floorplan: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_SCRIPTS) flow/top/flo
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run_stage,flow/top/floorplan.tcl,tanana_xfr)
 	@grep '^Floorplan:' $(dir $@)logs/floorplan.log
+	@cmp -s $(dir $@)power_sources.toml signoff/tanana_xfr.bumps.toml || \
+		(echo "the bump feed points differ from signoff/tanana_xfr.bumps.toml: copy $(dir $@)power_sources.toml there"; exit 1)
 
 $(TOP)/stamps/scan: $(TOP)/floorplan.odb $(TOP_SCRIPTS) flow/top/scan_swap.tcl $(SETTINGS)
 	$(stamp)
