@@ -232,6 +232,12 @@ VDD (2.5%, north strip) and 32.2 mV on VSS (4.6%, south strip), where the
 nearest ground bumps lie 41 um away, because the ground bumps take only three
 of the seven 25 um rows of the bump grid.
 
+A trial with the M7 straps over the partitions at 2.7 um in place of 5.4 um,
+routed and checked by sign-off's ``ir`` alone, brought the drop to 4.3% on
+VDD and 5.8% on VSS, still at the partitions. It also raised the hold buffers
+from 2.2% to 3.9% and the clock spread from 78.8 to 88.9 ps, so it was not
+kept.
+
 What was not run
 ----------------
 
