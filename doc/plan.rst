@@ -705,8 +705,10 @@ logic. Static IR drop is limited to 3% per rail, and the drops of the two
 levels add. The 3% is split as 0.5% (3.5 mV at the typical 0.7 V) for a
 partition and 2.5% (17.5 mV) for the top, because the top carries the current
 of the whole cluster from the bumps, while a partition's own drop is 0.42%
-with its grid as built. The M8 and M9 straps are widened over the dense bands
-until the top meets its share.
+with its grid as built. The M8 straps are widened over the dense bands, and
+each port-buffer strip has an M8 strap pair of its own. As built, the top's
+drop is 5.5% on VDD and 6.8% on VSS where each partition's current enters its
+grid, over its share, so the grid still has to be strengthened there.
 
 Scan
 ----
