@@ -69,8 +69,8 @@ where each partition's current enters the top's grid, and 4.6% on VSS in the
 south port-buffer strip); the partition is not rebuilt to the port budgets
 measured on the routed top, and its constraints still give the top 20 ps on
 the microengine ports. The rows of [signoff/pending](signoff/pending) list
-what sign-off misses, with figures. The top's own logic is 51,377 cells routed, well above the 16,000
-estimate, half of them buffers.
+what sign-off misses, with figures. The top's own logic is 51,377 cells
+routed, well above the 16,000 estimate, and half of them are buffers.
 
 ## Using it
 
