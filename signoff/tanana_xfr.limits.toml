@@ -80,3 +80,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 14
+
+# outline at RTL freeze: two partitions at 56% utilization side by side with a channel of at most 8 um, over the
+# bank spine; 371.52 x 185.76 um (69,013.6 um2), held for die cost
+[[goal]]
+figure = "die_area_um2"
+max = 69100

@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 56% utilization at the floorplan (7,568.97 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7600
