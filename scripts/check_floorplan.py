@@ -18,9 +18,9 @@ UTILIZATION_TOLERANCE = 3.0
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
 PARTITION_ORIENTATIONS = {
     "u_partition_0": "N",
-    "u_partition_1": "N",
+    "u_partition_1": "FN",
     "u_partition_2": "FS",
-    "u_partition_3": "FS",
+    "u_partition_3": "S",
 }
 BANK_CELL = "fakeram_256x128"
 PARTITION_CELL = "xfr_partition"

@@ -1,7 +1,8 @@
 # Partition pins
 
 # Pins face the microengine on the north edge and the spine on the south edge.
-# Read window ports lie west, write window ports east, and the clock sits at the centre of the spine edge.
+# Read window ports lie west and write window ports east on the north edge, and the clock sits at the
+# centre of the spine edge.
 proc edge_range {edge from to} {
     global die_width
     format "%s:%.3f-%.3f" $edge [expr {$from * $die_width}] [expr {$to * $die_width}]
@@ -25,12 +26,14 @@ set_io_pin_constraint -region [edge_range top 0.42 0.62] \
 set_io_pin_constraint -region [edge_range top 0.62 0.92] \
     -pin_names [ports_matching {me_write_*}]
 
-# Keep spine ports on the south edge
-set_io_pin_constraint -region [edge_range bottom 0.05 0.44] \
+# Keep spine ports on the south edge, in the half that faces the hub
+# The top mirrors the east partitions, so this half lies beside the hub for all four. Over the bank
+# groups the push and pull buses would cross the spine's narrowest cut, beside the inner banks.
+set_io_pin_constraint -region [edge_range bottom 0.565 0.745] \
     -pin_names [ports_matching {push_*}]
-set_io_pin_constraint -region [edge_range bottom 0.44 0.56] \
+set_io_pin_constraint -region [edge_range bottom 0.745 0.795] \
     -pin_names [ports_matching {cmd_* pull_request_* cmpl_* rst_n scan_*}]
-set_io_pin_constraint -region [edge_range bottom 0.56 0.95] \
+set_io_pin_constraint -region [edge_range bottom 0.795 0.975] \
     -pin_names [ports_matching {pull_valid pull_tag* pull_data*}]
 
 # Fix the clock on the M5 track nearest the centre of the spine edge, wholly inside the die

@@ -102,16 +102,17 @@ set site_grid [list [expr {$row_x % $site_pitch}] $site_pitch]
 set row_pair_grid [list [expr {$row_y % (2 * $row_pitch)}] [expr {2 * $row_pitch}]]
 
 # Place partitions on the north and south edges
-# Partitions 2 and 3 are mirrored about the x axis so that each faces its microengine. A partition is built
+# Partitions 2 and 3 are mirrored about the x axis so that each faces its microengine, and partitions 1
+# and 3 about the y axis so that the spine pins of each lie beside the hub. A partition is built
 # of the kit's rows, so its corner keeps the top's site grid in x and a boundary of two rows in y, and its
 # pins must also stand on the top's tracks. The east pair stands at the highest x on both grids, which is
 # short of the east edge because no corner that is flush with the edge lies on both.
 set north_y [expr {$die_height - $edge_strip - $partition_height}]
 set partition_targets [dict create \
     u_partition_0 [list 0 $north_y R0] \
-    u_partition_1 [list [expr {$die_width - $partition_width}] $north_y R0] \
+    u_partition_1 [list [expr {$die_width - $partition_width}] $north_y MY] \
     u_partition_2 [list 0 $edge_strip MX] \
-    u_partition_3 [list [expr {$die_width - $partition_width}] $edge_strip MX]]
+    u_partition_3 [list [expr {$die_width - $partition_width}] $edge_strip R180]]
 set partition_x {}
 foreach {name target} $partition_targets {
     lassign $target x y orientation

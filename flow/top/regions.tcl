@@ -254,14 +254,19 @@ set east_box [make_region east_end {^u_(ahb_registers|register_access|fabric_res
     $hub_envelope [list $hub_east $spine_middle]]
 set select_east [lindex $east_box 0]
 
-# Place the other stations' multiplexers in the hub under their push pins, west of the register block
+# Place the other stations' multiplexers in the hub under their push pins, between the egress and the register block
 set centre_east $select_east
 dict for {partition entry} $station_multiplexers {
     lassign $entry cells push_centre envelope
+    lset envelope 0 $select_west
     lset envelope 2 $select_east
-    set box [make_cell_region push_select_$partition $cells $envelope [list [expr {min($push_centre, $select_east)}] 0] \
-        $multiplexer_density]
-    set centre_east [expr {min($centre_east, [lindex $box 0])}]
+    set anchor [expr {min(max($push_centre, $select_west), $select_east)}]
+    set box [make_cell_region push_select_$partition $cells $envelope [list $anchor 0] $multiplexer_density]
+    if {$push_centre < $die_width / 2} {
+        set centre_west [expr {max($centre_west, [lindex $box 2])}]
+    } else {
+        set centre_east [expr {min($centre_east, [lindex $box 0])}]
+    }
 }
 
 # Sequencers, arbiters, bank request registers and pull buffers at the hub centre

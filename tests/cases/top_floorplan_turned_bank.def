@@ -11,9 +11,9 @@ ROW ROW_2 asap7sc7p5t 0 30780 N DO 300 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 0 31050 FS DO 300 BY 1 STEP 54 0 ;
 COMPONENTS 30 ;
 - u_partition_0 xfr_partition + FIXED ( 0 109840 ) N ;
-- u_partition_1 xfr_partition + FIXED ( 124000 109840 ) N ;
+- u_partition_1 xfr_partition + FIXED ( 124000 109840 ) FN ;
 - u_partition_2 xfr_partition + FIXED ( 0 2160 ) FS ;
-- u_partition_3 xfr_partition + FIXED ( 124000 2160 ) FS ;
+- u_partition_3 xfr_partition + FIXED ( 124000 2160 ) S ;
 - u_bank_0.u_macro fakeram_256x128 + FIXED ( 20000 18090 ) FN ;
 - u_bank_1.u_macro fakeram_256x128 + FIXED ( 45000 18090 ) N ;
 - u_bank_2.u_macro fakeram_256x128 + FIXED ( 70000 18090 ) FN ;
