@@ -3,6 +3,7 @@
 source flow/top/corners.tcl
 source flow/top/insertion.tcl
 source flow/top/summary.tcl
+source flow/top/cuts.tcl
 read_db $results/cts.odb
 set mode func
 set scan_enable_free 1
@@ -34,33 +35,28 @@ proc overflow_summary {file_name} {
     format "%d gcell edges over capacity, by %d tracks in all" $edges $tracks
 }
 
-# Route globally, and stop where much overflow remains
-# A cut through the bank nearest the hub in the west group carries about 1,400 nets over about
-# 1,600 usable tracks, and placements that differ only in detail end between 0 and 100 tracks short
-# there. Detailed routing finds those few tracks, and what it cannot close is counted below and
-# reported by sign-off, so the stage goes on below 500 tracks.
+# Route globally, and stop on any overflow
+# Detailed routing is started only on a congestion-free global route, so a placement that leaves any
+# edge over capacity is fixed at the placement rather than left to the router.
 set summary [open $reports/route_summary.txt w]
-set most_overflow 500
 file delete $reports/congestion.rpt
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose} message]} {
     error $message
 }
-set short_tracks 0
+set line "Global route: [write_cut_report $reports/cut_nets.txt]"
+puts $summary $line
+puts $line
 if {[file exists $reports/congestion.rpt]} {
     set overflow [overflow_summary $reports/congestion.rpt]
     regexp {by (\d+) tracks} $overflow -> short_tracks
-}
-if {$short_tracks > 0} {
-    set line "Global route: overflow remains, $overflow"
-    puts $summary $line
-    puts $line
-    if {$short_tracks >= $most_overflow} {
+    if {$short_tracks > 0} {
+        puts $summary "Global route: overflow remains, $overflow"
         close $summary
-        error "global routing is $short_tracks tracks short, over the $most_overflow that detailed routing is given"
+        write_db $results/global_route.odb
+        error "global routing left overflow, $overflow"
     }
-} else {
-    puts $summary "Global route: converged without overflow"
 }
+puts $summary "Global route: converged without overflow"
 
 # Judge timing on the global routes
 # Repair waits for the extracted wires. On the global routes the bank reads to the push stations

@@ -80,7 +80,7 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 # Global route, repair, fill and detailed route
 
 $(TOP)/stamps/route: $(TOP)/cts.odb $(TOP_PARTITION_VIEWS) $(TOP_PARTITION_LATENCY) $(TOP_BACKEND_SCRIPTS) \
-		flow/top/route.tcl constraints/tanana_xfr.sdc $(SETTINGS)
+		flow/top/route.tcl flow/top/cuts.tcl constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
 
 $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/stamps/route
