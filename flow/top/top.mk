@@ -8,7 +8,7 @@ TOP_VIEWS := $(addprefix $(PARTITION_VIEW_FOLDER)/,xfr_partition.lef xfr_partiti
 TOP_PARTITION_VIEWS := $(TOP_VIEWS) $(PARTITION_VIEW_FOLDER)/xfr_partition_FF.lib
 TOP_PARTITION_LATENCY := $(wildcard $(PARTITION)/reports/route_insertion.txt $(PARTITION)/reports/cts_insertion.txt)
 
-.PHONY: floorplan-top scan-top place-top picture-top check-floorplan-top check-floorplan-partition
+.PHONY: floorplan-top scan-top place-top picture-top picture-floorplan-top check-floorplan-top check-floorplan-partition
 
 # Run the top's stages on 8 threads, pinned so that they repeat
 # The count is private to these targets, so a partition stage that they call for keeps its own.
@@ -50,6 +50,14 @@ floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
 place-top: $(TOP)/placed.odb $(TOP)/reports/placed.png
 picture-top: $(TOP)/reports/placed.png
+
+# Floorplan picture: partitions, banks, regions and strips labelled, wires hidden
+$(TOP)/reports/floorplan.png: $(TOP)/placed.def $(PARTITION_VIEW_FOLDER)/xfr_partition.lef flow/top/floorplan_picture.tcl
+	@echo "floorplan picture of tanana_xfr"
+	RESULTS=$(TOP)/ $(PICTURE) flow/top/floorplan_picture.tcl > $(TOP)/logs/floorplan_picture.log 2>&1
+	@test -s $@
+
+picture-floorplan-top: $(TOP)/reports/floorplan.png
 
 # Hold each placed level to the floorplan and scan targets
 check-floorplan-top: $(TOP)/placed.def $(PARTITION_VIEW_FOLDER)/xfr_partition.lef
