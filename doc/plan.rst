@@ -230,7 +230,7 @@ cycle 3 + k when nothing contends.
      - bank
    * - 6
      - push station register, beat 0
-     - top, under the push pins or at the nearer end of the hub
+     - top, in the band under the push pins
    * - 7
      - push input register, beat 0
      - partition
@@ -550,50 +550,55 @@ between them, so the west group reads MY, R0, MY, MY and the east group R0,
 R0, MY, R0 from west to east. The channels hold the address and write-data
 drivers.
 
-Between the groups lies the hub, 168.6 um wide. About 1,400 nets of each
+Between the groups lies the hub, 168.6 um wide. About 1,100 nets of each
 group, its edge ports and stations enter the hub at its ends, so the first
 16.2 um at each end are kept free of logic for their wires and repeaters.
 From west to east the hub then holds egress, whose output slots are its push
-station, the push stations of partitions 0 and 2 with their multiplexers, the
+station, the multiplexers of the push stations of partitions 0 and 2, the
 sequencers, pull buffers, arbiters and bank request registers at the centre,
-the multiplexers of the east partitions' push stations and the register block
-with its synchronizers. Each pull buffer stands beside the multiplexer that
-reads its slots, so only the pull bus runs from the partition's pull pins to
-the centre. The farthest bank pins are about 195 um from the die
-centre.
+the multiplexers of the push stations of partitions 1 and 3 and the register
+block with its synchronizers. Each pull buffer stands beside the multiplexer
+that reads its slots, so only the pull bus runs from the partition's pull pins
+to the centre. The farthest bank pins are about 195 um from the die centre.
 
 The banks block M1 to M4 and M5 and M7 run north to south, so over a bank only
 M6 carries wires east to west, besides the bands above and below the bank row.
-The router counts about 2,100 horizontal tracks at a cut through a bank, and
-about 5,700 at a cut through the hub. The port-buffer strips between the
-partitions and the die edge are 8 rows high, which leaves the spine 4.32 um
-more for the bands above and below the banks. With strips of 16 rows, global
-routing came out up to 547 tracks short at the west group's inner bank. The banks therefore stand where little
-crosses them. At the bank of the west group nearest the hub the crossing nets
-are the buses of the three banks further west (3 x 266 = 798 for read data,
-write data, address and control), the ingress and egress ports (about 290) and
-the push buses of partitions 0 and 2 (2 x 150), about 1,390 in all. At the
-east group's bank nearest the hub they are the three other banks' buses, the
-pull buses of partitions 1 and 3 (2 x 133) and the AHB-Lite ports, about
-1,150. With the banks around the centre, a cut through a bank carried 3,751
-nets, because every bank bus and every station bus ran over the banks to the
-centre.
+The router counts about 2,100 horizontal tracks at a cut through a bank, of
+which about 1,600 are free of the power grid, and about 5,700 at a cut through
+the hub. The port-buffer strips between the partitions and the die edge are 8
+rows high, which leaves the spine 4.32 um more for the bands above and below
+the banks. The banks therefore stand where little crosses them. At the bank of
+the west group nearest the hub the crossing nets are the buses of the three
+banks further west (3 x 266 = 798 for read data, write data, address and
+control), the ingress and egress ports with the ingress queue's data (about
+290) and the scan ports, 1,153 in all. At the east group's bank nearest the
+hub they are the three other banks' buses and the AHB-Lite and scan ports,
+1,009 in all. The route stage writes these counts by bus to
+``reports/cut_nets.txt``, and it stops unless global routing ends without
+overflow.
 
-The push station registers of partitions 1 and 3 sit in the band between the
-banks and their partition, under the push pins. The band is 18 rows high, so
-the crossbar multiplexer that feeds a station stands in the hub, in the
-partition's half, and only the station bus runs to the band. The push pins of
-partitions 0 and 2 lie over the west group, so their station registers stand
-with their multiplexers at the west end of the hub, and the push bus crosses
-the group in a cycle of its own.
+No push or pull bus crosses a bank group. Every partition's spine pins lie in
+the half of its spine edge nearer the hub, and the east partitions are
+mirrored about the y axis to bring that half to the hub's side. With the push
+pins of partitions 0 and 2 over the west group and the pull pins of partitions
+1 and 3 over the east group, those buses (2 x 150 and 2 x 133 nets) crossed
+the inner banks, and a cut there carried 1,438 and 1,359 nets. Global routing
+then ended between 0 and 547 tracks short at the west inner bank on nearly
+identical placements.
 
-Partitions 0 and 1 sit on the north edge, placed R0, and 2 and 3 on the south
-edge, placed MX, so every partition faces its microengine. Inside a partition
-the window macros stand as two facing pairs, the read window on the west side
-next to the push aligner and operand file, the write window on the east side
-next to the pull aligner. The partition's spine edge carries the push pins on
-its western part, the command, pull-request, completion, reset and scan pins
-in the middle beside the clock pin, and the pull data on its eastern part.
+The push station register of every partition sits in the band between the
+banks and its partition, under its push pins. The band is 18 rows high, so the
+crossbar multiplexer that feeds a station stands in the hub, in the
+partition's half, and only the station bus runs to the band.
+
+Partitions 0 and 1 sit on the north edge and 2 and 3 on the south edge, placed
+R0, MY, MX and R180, so every partition faces its microengine and its spine
+pins face the hub. Inside a partition the window macros stand as two facing
+pairs, the read window on the west side next to the push aligner and operand
+file, the write window on the east side next to the pull aligner. The
+partition's spine edge carries, from 56% to 98% of its width, the push pins,
+then the command, pull-request, completion, reset and scan pins, then the pull
+pins. The clock pin stays at the edge's centre.
 
 .. list-table::
    :header-rows: 1
