@@ -273,3 +273,13 @@ out the tap cells.
      - \-
      - \-
      - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - timing ECO, spine pins toward the hub, east partitions mirrored
+     - +3.4
+     - 0
+     - +9.5 (FF)
+     - 0 tracks
+     - 0
+     - 49,637
+     - `top cuts <2026-12-21-top-cuts.rst>`_
