@@ -264,6 +264,21 @@ been run and passed, with the record named.
        bands over the banks.
      - Detailed routing of the top (runs/2026-12-20-top-floorplan-ends).
      - run (no routing violation left)
+   * - L-3
+     - Global routing at the west group's inner bank ended between 0 and 547
+       tracks short on nearly identical placements, with 1,438 nets through
+       that cut and 1,359 through the east inner bank. The push buses of
+       partitions 0 and 2 and the pull and command buses of partitions 1 and
+       3 crossed these banks, because the partition's push and pull pins lay
+       at opposite ends of its spine edge and no partition was mirrored in x.
+     - serious
+     - The partition's spine pins lie in the half of its spine edge nearer
+       the hub, and partitions 1 and 3 are mirrored about the y axis. The
+       route stage stops on any global overflow and reports the nets through
+       both cuts by bus.
+     - Global route and timing ECO of the top with the cut counts
+       (runs/2026-12-21-top-cuts).
+     - run (1,153 nets west, 1,009 east, no overflow)
    * - R3-1
      - The moved floorplan left two facing pairs in each group, so the bank
        nearest the hub (R0 in the west group) has its pins on the side away
@@ -282,10 +297,12 @@ been run and passed, with the record named.
        1.16 ps/um with derate it leaves about -25 ps without the bank clock
        lead and +25 ps with 50 ps of lead.
      - moderate
-     - The station registers of partitions 0 and 2 stand with their
-       multiplexers at the west end of the hub, which brings the path to
-       about 300 um and puts the wire over the west group into the push bus's
-       own cycle. The bank clock pins lead the top's flops by 40 ps.
+     - The station registers of partitions 0 and 2 stood with their
+       multiplexers at the west end of the hub, which brought the path to
+       about 300 um and put the wire over the west group into the push bus's
+       own cycle. Since L-3 every partition's push pins and station lie in
+       the hub's half of its partition, which brings the path to about
+       260 um. The bank clock pins lead the top's flops by 40 ps.
      - Setup of the bank to push station paths at SS in flat timing of both
        routed levels (runs/2026-12-20-top-floorplan-ends).
      - run (+14.9 ps at the worst station)
