@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work, against the requirements alone.
 Each finding was shown with a concrete case, and the plan
 was changed as its fix says. The rows R2-1 to R2-5 come from a second review of the changed plan,
-rows starting with L from the layout runs, and the rows R3-1 to R3-5 from a third review, of the
-floorplan that moved the banks to the ends of the spine. A serious finding breaks the
+rows starting with L from the layout runs, the rows R3-1 to R3-5 from a third review, of the
+floorplan that moved the banks to the ends of the spine, and rows starting with FP from a review
+of what the first full pass had landed. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -311,6 +312,31 @@ been run and passed, with the record named.
      - The list names them.
      - none needed
      - fixed
+   * - FP-1
+     - A multi-slave AHB-Lite system shares ``hresetn`` with its master. The
+       master starts a NONSEQ write to the block at the first ``hclk`` edge
+       after ``hresetn`` rises, with ``ahb_hready`` high from the
+       interconnect's default slave. The block is still in its synchronized
+       reset and does not register the address phase. Its
+       ``ahb_hreadyout``, selected for the data phase, rises at the third
+       edge with OKAY, so the write is lost, and a read returns stale
+       ``ahb_hrdata``. The block also held ``ahb_hreadyout`` low in reset,
+       against the AHB-Lite reset rule. The bench tied ``ahb_hready`` to
+       ``ahb_hreadyout`` and could not show the case.
+     - serious
+     - The AHB-Lite port registers take ``hresetn`` directly as a
+       synchronous reset, so they register an address phase from the first
+       edge after the release, and ``ahb_hreadyout`` is high from the fall
+       of ``hresetn``. A transfer registered while the register block is
+       still in reset is held in its data phase with ``ahb_hreadyout`` low
+       and served from the edge at which the block leaves reset, which adds
+       at most three wait states. The rest of the block keeps its
+       synchronized reset.
+     - Bench case ``ahb_reset``: ``ahb_hready`` from a model of the
+       interconnect's multiplexer with a default slave, ``ahb_hreadyout``
+       checked in reset, and a read and a write in the first cycle after
+       ``hresetn`` rises, over the synchronizer's phases.
+     - planned, pending its bench run
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

@@ -31,7 +31,8 @@ Clocks and resets
    * - ``hresetn``
      - east
      - active low, asserted and released at any time, low for at least two
-       ``hclk`` cycles
+       ``hclk`` cycles, with every AHB-Lite master driving IDLE while it is
+       low
 
 The block synchronizes each reset itself. The clock tree from ``clk`` to the
 block's registers is planned at 500 ps, and the measured figure comes with the
@@ -42,11 +43,11 @@ only the register block at the east end, and your AHB-Lite master.
 
 Reset the microengines and the network interface together with ``rst_n``. A
 core reset drops every transfer in flight without a completion and leaves the
-header buffer and the windows unspecified. The block holds ``ahb_hreadyout``
-low from the fall of ``hresetn`` until its fabric logic has left reset, four
-``hclk`` edges after the rise. Make sure that your AHB-Lite interconnect
-accepts a slave that is not ready in reset, because many slaves drive
-HREADYOUT high there.
+header buffer and the windows unspecified. The block drives ``ahb_hreadyout``
+high while ``hresetn`` is low, as AHB-Lite slaves do, and registers an address
+phase from the first ``hclk`` edge after the rise. Its registers leave reset
+at the fourth edge, so a transfer that your master starts in the first cycles
+after the reset is held with up to three wait states and then served.
 
 Port budgets
 ------------

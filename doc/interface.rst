@@ -588,8 +588,9 @@ BUSY get a zero-wait OKAY.
   ``ahb_hreadyout`` low, the second with both high.
 - An access to a register alone has no wait state, except a write to
   ``BUFFER_COMMAND``, which always takes one because its value is known only
-  in the data phase. A written register changes at the end of the data phase,
-  so a read in the next transfer returns the new value.
+  in the data phase, and a transfer held after a fabric reset (see Resets).
+  A written register changes at the end of the data phase, so a read in the
+  next transfer returns the new value.
 - Unused bits and write-only fields read 0. ``ahb_hrdata`` is meaningful only
   in the last cycle of a read's data phase that ends OKAY.
 
@@ -746,13 +747,31 @@ within a flop's setup or hold window of the first. Until then the other
 outputs may still change as in normal operation. After ``rst_n`` rises, the
 ready outputs rise at the fourth rising ``clk`` edge, or the fifth when the
 rise is within a setup or hold window, and the core reset has ended. The
-fabric domain follows ``hresetn`` with the same edge counts on ``hclk``. It
-holds ``ahb_hreadyout`` low from the fall until the third rising ``hclk``
-edge after ``hresetn`` rises, and samples the first address phase at the
-fourth (the fifth when the rise is within a setup or hold window).
-Note that many AHB-Lite slaves drive HREADYOUT high in reset. This one holds
-it low, so that no transfer is taken while the logic behind the port is still
-in reset.
+fabric domain follows ``hresetn`` with the same edge counts on ``hclk``, so
+its registers leave reset at the fourth rising ``hclk`` edge after
+``hresetn`` rises, or the fifth when the rise is within a setup or hold
+window.
+
+The AHB-Lite port follows the reset rules of the AHB-Lite protocol
+specification instead, and its first transfer waits for those registers.
+Edge 1 below is the first rising ``hclk`` edge after ``hresetn`` rises.
+
+- ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 from the fall of ``hresetn``
+  until edge 1, without waiting for an edge. At power-up they take these
+  values at the first rising ``hclk`` edge.
+- Address phases are sampled from edge 1 on, as in normal operation.
+- A transfer sampled before the registers leave reset is held in its data
+  phase, with ``ahb_hreadyout`` and ``ahb_hresp`` low. From the edge at which
+  the registers leave reset it is served exactly as a transfer sampled at
+  that edge. A register access sampled at edge 1 therefore ends OKAY at edge
+  5, after three wait states, and no data phase ends while the registers are
+  in reset.
+- Your masters must drive ``ahb_htrans`` IDLE while ``hresetn`` is low, as
+  those rules require. When ``hresetn`` rises within the setup or hold window
+  of an edge, that edge then sees an idle bus, and it does not matter whether
+  it counts as edge 1.
+- If ``hresetn`` falls again while a transfer is held, ``ahb_hreadyout`` can
+  stay low until the first rising ``hclk`` edge after the fall.
 
 .. list-table::
    :header-rows: 1
@@ -797,10 +816,10 @@ in reset.
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - running. Accesses to registers alone end OKAY. Core accesses end in
        ERROR as below. ``STATUS.core_reset`` reads 1.
-     - ``ahb_hreadyout`` 0 and ``ahb_hresp`` 0 from the fall until the
-       third rising ``hclk`` edge after the rise, so the master's first
-       address phase waits for the block. ``ahb_hreadyout`` is 1 from that
-       edge on, and the fourth edge samples the first address phase. Every
+     - ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 from the fall until the
+       rise. Address phases are sampled from the first rising ``hclk`` edge
+       after the rise, and a transfer sampled before the fourth edge is held
+       with ``ahb_hreadyout`` low and served from that edge on. Every
        register returns to its reset value.
    * - Handshake to the core
      - The core side drops its acknowledge and answers no request that rose
@@ -846,6 +865,7 @@ access that was open when ``hresetn`` fell has no effect on any later access
    * - Core access on AHB-Lite, after ``rst_n``
      - ERROR while ``STATUS.core_reset`` still reads 1, then served OKAY
    * - Register access, after ``hresetn``
-     - served, with every register at its reset value
+     - sampled, held until the fourth edge and then served, with every
+       register at its reset value
    * - Core access, after ``hresetn``
      - served OKAY within the 64-cycle bound, after the extra round trip

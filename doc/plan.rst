@@ -664,7 +664,11 @@ The bank clock pins may lead the top's flops by about 50 ps. That eases the
 banks' 50 ps input hold and gives the bank read path to the push station
 50 ps more, at the cost of 50 ps on the request register to bank path.
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
-register block. The partition port budgets are rebuilt from the measured L and
+register block. ``hresetn`` reaches the register block through its reset
+synchronizer, and the few AHB-Lite port registers also take it directly as a
+synchronous reset, so that they register an address phase from the first
+edge after the release and hold its data phase until the block has left
+reset. The partition port budgets are rebuilt from the measured L and
 the top's measured arrival at each partition pin whenever either changes.
 
 Power

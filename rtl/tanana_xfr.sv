@@ -260,6 +260,7 @@ module tanana_xfr (
   end
 
   // Fabric reset
+  // The register block's port registers also take hresetn directly, so that an address phase at the first edge after the release is registered.
   xfr_reset_sync u_fabric_reset_sync (
     .clock       (hclk),
     .reset_in_n  (hresetn),
@@ -713,6 +714,7 @@ module tanana_xfr (
     .reset              (fabric_reset_q),
     .test_enable        (scan_en),
     .reset_enable       (fabric_reset_n),
+    .bus_reset_n        (hresetn),
     .core_reset_n       (core_flag_reset_n),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

@@ -4,6 +4,7 @@ module xfr_ahb_registers (
   input  logic         reset,
   input  logic         test_enable,
   input  logic         reset_enable,
+  input  logic         bus_reset_n,
   input  logic         core_reset_n,
 
   // AHB-Lite slave
@@ -45,7 +46,8 @@ module xfr_ahb_registers (
     STATE_ERROR_FIRST,
     STATE_ERROR_SECOND,
     STATE_COMMAND,
-    STATE_CORE
+    STATE_CORE,
+    STATE_HELD
   } state_t;
 
   typedef enum logic [1:0] {
@@ -57,10 +59,13 @@ module xfr_ahb_registers (
 
   state_t      state_q;
   state_t      next_state;
+  state_t      held_state;
   handshake_t  handshake_q;
   logic        hreadyout_q;
   logic        hresp_q;
 
+  logic        bus_reset;
+  logic        running;
   logic        core_running;
   logic        core_in_reset;
   logic        acknowledge_seen;
@@ -72,9 +77,11 @@ module xfr_ahb_registers (
   logic        fault;
 
   logic        phase_valid_q;
+  logic        phase_fault_q;
   logic        phase_write_q;
   logic [3:0]  phase_word_q;
   logic        register_write;
+  logic        held_fault;
 
   logic [2:0]  core_operation_q;
   logic [2:0]  quiet_count_q;
@@ -98,6 +105,23 @@ module xfr_ahb_registers (
   logic [31:0] counter_value_q;
   logic        held_clock;
   logic        counter_clock;
+
+  // Decode of an address phase
+  function automatic state_t decode(input logic address_fault, input logic address_write, input logic [3:0] address_word);
+    if (address_fault)
+      return STATE_ERROR_FIRST;
+    else if (address_write && address_word == WORD_COMMAND)
+      return STATE_COMMAND;
+    else if (!address_write && address_word[3:2] == 2'b10)
+      return STATE_CORE;
+    else
+      return STATE_READY;
+  endfunction
+
+  // Bus reset and block reset
+  // The port registers take hresetn directly, so they register an address phase from the first edge after the release. An edge inside the release's setup or hold window sees an idle bus, because the master was still in reset before it, so no transfer is registered there whichever way these registers resolve.
+  assign bus_reset = !bus_reset_n;
+  assign running = !reset;
 
   // Core reset flag
   // The flag is set asynchronously by the core reset. These two flops have no set or clear, and the rest of the block uses only their output.
@@ -125,12 +149,14 @@ module xfr_ahb_registers (
 
   // Data phase
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (bus_reset) begin
       phase_valid_q <= 1'b0;
+      phase_fault_q <= 1'b0;
       phase_write_q <= 1'b0;
       phase_word_q <= '0;
     end else if (ahb_hready) begin
       phase_valid_q <= transfer && !fault;
+      phase_fault_q <= transfer && fault;
       phase_write_q <= ahb_hwrite;
       phase_word_q <= word;
     end
@@ -140,18 +166,24 @@ module xfr_ahb_registers (
 
   // Response sequence
   // A BUFFER_COMMAND write always takes one wait state, because its value is known only in the data phase.
+  // A transfer registered while the block is still in reset waits in STATE_HELD and is decoded at the first edge out of reset, so its data phase never ends while the registers behind it are in reset.
+  assign held_state = decode(phase_fault_q, phase_write_q, phase_word_q);
+  assign held_fault = state_q == STATE_HELD && running && phase_fault_q;
+
   always_comb begin
     next_state = state_q;
     case (state_q)
       STATE_READY, STATE_ERROR_SECOND: begin
-        if (transfer && fault)
-          next_state = STATE_ERROR_FIRST;
-        else if (transfer && ahb_hwrite && word == WORD_COMMAND)
-          next_state = STATE_COMMAND;
-        else if (transfer && !ahb_hwrite && word[3:2] == 2'b10)
-          next_state = STATE_CORE;
+        if (transfer && !running)
+          next_state = STATE_HELD;
+        else if (transfer)
+          next_state = decode(fault, ahb_hwrite, word);
         else
           next_state = STATE_READY;
+      end
+      STATE_HELD: begin
+        if (running)
+          next_state = held_state;
       end
       STATE_ERROR_FIRST: begin
         next_state = STATE_ERROR_SECOND;
@@ -175,7 +207,7 @@ module xfr_ahb_registers (
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (bus_reset) begin
       state_q <= STATE_READY;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
@@ -187,13 +219,13 @@ module xfr_ahb_registers (
   end
 
   // Outputs during reset
-  // HREADYOUT falls and HRESP clears as soon as the fabric reset is asserted, and HREADYOUT stays low until the reset register has released this block. An address phase offered meanwhile is held, not taken and lost.
-  assign ahb_hreadyout = hreadyout_q && reset_enable && !reset;
+  // HREADYOUT rises and HRESP clears as soon as the fabric reset is asserted, before the first edge resets the port registers, which then hold both. The reset register keeps the HREADYOUT term off after a release, so it never ends a held data phase.
+  assign ahb_hreadyout = hreadyout_q || (!reset_enable && !reset);
   assign ahb_hresp = hresp_q && reset_enable;
 
   // Operation of a core access
   always_ff @(posedge clock) begin
-    if (reset)
+    if (bus_reset)
       core_operation_q <= '0;
     else if (state_q == STATE_COMMAND)
       core_operation_q <= ahb_hwdata[1] ? OPERATION_WRITE : OPERATION_READ;
@@ -305,7 +337,7 @@ module xfr_ahb_registers (
       decode_error_q <= 1'b0;
     end else begin
       core_reset_error_q <= core_error || (core_reset_error_q && !(register_write && phase_word_q == WORD_ERROR && ahb_hwdata[0]));
-      decode_error_q <= (transfer && fault) || (decode_error_q && !(register_write && phase_word_q == WORD_ERROR && ahb_hwdata[1]));
+      decode_error_q <= (transfer && fault) || held_fault || (decode_error_q && !(register_write && phase_word_q == WORD_ERROR && ahb_hwdata[1]));
     end
   end
 
@@ -376,6 +408,8 @@ module xfr_ahb_registers (
   // Invariants
   error_two_cycles: assert property (@(posedge clock) disable iff (reset !== 1'b0 || reset_enable !== 1'b1) state_q == STATE_ERROR_FIRST |=> state_q == STATE_ERROR_SECOND)
     else $error("ERROR response not two cycles");
+  held_in_reset: assert property (@(posedge clock) disable iff (bus_reset_n !== 1'b1) reset && (phase_valid_q || phase_fault_q) |-> !ahb_hreadyout)
+    else $error("data phase ended while the block is in reset");
   request_held: assert property (@(posedge clock) disable iff (reset !== 1'b0 || reset_enable !== 1'b1) access_request |-> handshake_q == HANDSHAKE_WAIT)
     else $error("request open outside its wait");
 

@@ -66,6 +66,13 @@ to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage"]
 modes = ["func"]
 reason = "the fabric reset is asserted asynchronously and released through a two-flop synchronizer on hclk"
 
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_registers.state_q", "u_ahb_registers.hreadyout_q", "u_ahb_registers.hresp_q", "u_ahb_registers.phase_valid_q", "u_ahb_registers.phase_fault_q", "u_ahb_registers.phase_write_q", "u_ahb_registers.phase_word_q", "u_ahb_registers.core_operation_q"]
+modes = ["func"]
+reason = "the AHB-Lite port registers take the fabric reset as a synchronous reset, so that they register an address phase from the first hclk edge after its release; AHB-Lite masters drive IDLE in reset, so an edge inside the release's setup or hold window registers no transfer whether or not these registers see the reset, and the rest of the register block is reset through the synchronizer"
+
 # Register access handshake between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
