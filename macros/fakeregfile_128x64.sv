@@ -1,4 +1,22 @@
 // Two-port register file model
+
+// Read log of every copy, which a testbench may turn on and check
+package fakeregfile_128x64_reads;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    string instance_path;
+    logic enable;
+    logic [6:0] address;
+    realtime time_seen;
+  } read_record;
+
+  bit logging = 0;
+  string instances [$];
+  read_record reads [$];
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic [6:0]  waddr_in,
@@ -12,6 +30,7 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  string instance_path;
 
   // Masked write
   always_ff @(posedge wclk) begin
@@ -26,6 +45,18 @@ module fakeregfile_128x64 (
       rdata_out <= 'x;
     else if (ren_in)
       rdata_out <= memory[raddr_in];
+  end
+
+  // Name of this copy
+  initial begin
+    instance_path = $sformatf("%m");
+    fakeregfile_128x64_reads::instances.push_back(instance_path);
+  end
+
+  // Log each edge with the read enable not low
+  always @(posedge rclk) begin
+    if (fakeregfile_128x64_reads::logging && ren_in !== 1'b0)
+      fakeregfile_128x64_reads::reads.push_back('{instance_path, ren_in, raddr_in, $realtime});
   end
 
 endmodule

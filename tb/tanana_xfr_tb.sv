@@ -311,6 +311,11 @@ module tanana_xfr_tb;
   logic [6:0] operand_previous [PARTITIONS][2];
   int operand_pin [PARTITIONS][2];
 
+  // rows that each window macro must read next, in order
+  int macro_rows [PARTITIONS][WINDOW_MACROS][$];
+  bit macro_names_checked = 0;
+  longint stat_macro_reads = 0;
+
   // driver options
   bit probe_on_wake = 1;
   int egress_ready_percent = 100;
@@ -358,6 +363,9 @@ module tanana_xfr_tb;
     foreach (ingress_outstanding[i])
       ingress_outstanding[i].dropped = 1;
     ingress_outstanding.delete();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int m = 0; m < WINDOW_MACROS; m++)
+        macro_rows[p][m].delete();
     model_forget();
     egress_previous_stall = 0;
     egress_beat_since_reset = 0;
@@ -518,6 +526,7 @@ module tanana_xfr_tb;
     else begin
       int base = x.address & ~15;
       count_writes_accepted++;
+      expect_pull_reads(x);
       for (int i = 0; i < x.beats; i++)
         if (((base >> 4) + i) % BUFFER_BEATS == watch_beat)
           note($sformatf("watch: beat 0x%03h written by transfer %0d", watch_beat, x.identity));
@@ -839,6 +848,91 @@ module tanana_xfr_tb;
     end
   endfunction
 
+  // Write-window rows that a write-back pulls, read from both halves at once, and one more row when it is marked
+  function automatic void expect_pull_reads(transfer x);
+    int rows = ((x.offset & 15) != 0) ? x.beats + 1 : x.beats;
+    for (int b = 0; b < rows; b++)
+      for (int m = MACRO_WRITE_LOW; m <= MACRO_WRITE_HIGH; m++)
+        macro_rows[x.partition][m].push_back(x.thread * 16 + (((x.offset >> 4) + b) & 15));
+  endfunction
+
+  // Partition and window of a macro copy, from its instance path, which the RTL and the netlists share
+  int macro_codes [string];
+
+  function automatic int macro_code(string path);
+    int at = path_find(path, "u_partition_");
+    int partition = -1;
+    int macro = -1;
+    if (macro_codes.exists(path))
+      return macro_codes[path];
+    if (at >= 0 && at + 12 < path.len() && path[at + 12] >= 8'h30 && path[at + 12] <= 8'h33)
+      partition = path[at + 12] - 8'h30;
+    if (path_find(path, "read_window_low") >= 0)
+      macro = MACRO_READ_LOW;
+    else if (path_find(path, "read_window_high") >= 0)
+      macro = MACRO_READ_HIGH;
+    else if (path_find(path, "write_window_low") >= 0)
+      macro = MACRO_WRITE_LOW;
+    else if (path_find(path, "write_window_high") >= 0)
+      macro = MACRO_WRITE_HIGH;
+    macro_codes[path] = (partition < 0 || macro < 0) ? -1 : partition * WINDOW_MACROS + macro;
+    return macro_codes[path];
+  endfunction
+
+  // Every read that a window macro makes must be the next one that an accepted window read or
+  // write-back needs. Reads are judged only while the core runs, from the third edge after rst_n rises.
+  function automatic void check_macro_reads();
+    string macro_names [WINDOW_MACROS] = '{"read_window_low", "read_window_high", "write_window_low",
+                                            "write_window_high"};
+    bit judge = rst_n === 1'b1 && reset_rise_cycle >= 0 && cycle - reset_rise_cycle > 2;
+
+    // every window macro found once by its name
+    if (!macro_names_checked) begin
+      int count [PARTITIONS * WINDOW_MACROS];
+      foreach (count[i])
+        count[i] = 0;
+      foreach (fakeregfile_128x64_reads::instances[i]) begin
+        int code = macro_code(fakeregfile_128x64_reads::instances[i]);
+        if (code < 0)
+          fail($sformatf("window read check cannot run: macro %s has no partition or window name",
+                         fakeregfile_128x64_reads::instances[i]));
+        else
+          count[code]++;
+      end
+      foreach (count[i])
+        if (count[i] != 1)
+          fail($sformatf("window read check cannot run: %0d macros found for partition %0d %s", count[i],
+                         i / WINDOW_MACROS, macro_names[i % WINDOW_MACROS]));
+      fakeregfile_128x64_reads::logging = 1;
+      macro_names_checked = 1;
+    end
+
+    while (fakeregfile_128x64_reads::reads.size() > 0) begin
+      fakeregfile_128x64_reads::read_record seen = fakeregfile_128x64_reads::reads.pop_front();
+      int code = macro_code(seen.instance_path);
+      int p = code / WINDOW_MACROS;
+      int m = code % WINDOW_MACROS;
+      if (!judge)
+        continue;
+      if (code < 0) begin
+        fail($sformatf("read of macro %s, which the bench cannot name", seen.instance_path));
+        continue;
+      end
+      if (seen.enable !== 1'b1 || $isunknown(seen.address))
+        fail($sformatf("partition %0d %s: read enable %b, row %b at %0t", p, macro_names[m], seen.enable,
+                       seen.address, seen.time_seen));
+      if (macro_rows[p][m].size() == 0)
+        fail($sformatf("partition %0d %s read row 0x%02h at %0t, which no window read or write-back needs", p,
+                       macro_names[m], seen.address, seen.time_seen));
+      else if (macro_rows[p][m][0] != int'(seen.address))
+        fail($sformatf("partition %0d %s read row 0x%02h at %0t, but the next row needed is 0x%02h", p,
+                       macro_names[m], seen.address, seen.time_seen, macro_rows[p][m][0]));
+      else
+        void'(macro_rows[p][m].pop_front());
+      stat_macro_reads++;
+    end
+  endfunction
+
   // Known control outputs once the core runs
   function automatic void check_known_outputs();
     for (int p = 0; p < PARTITIONS; p++)
@@ -907,6 +1001,7 @@ module tanana_xfr_tb;
         no_push = 0;
     a.exact_latency = no_push;
     read_outstanding[p].push_back(a);
+    macro_rows[p][MACRO_READ_LOW + ((a.word >> 1) & 1)].push_back(a.thread * 16 + (a.word >> 2));
   endfunction
 
   function automatic void accept_write(access_item a);
@@ -1133,6 +1228,7 @@ module tanana_xfr_tb;
     for (int i = 0; i < 4; i++)
       count_history[cycle % 256][i] = (i == 0) ? count_ingress : (i == 1) ? count_egress :
                                       (i == 2) ? count_reads_done : count_writes_done;
+    check_macro_reads();
     if (rst_n !== 1'b1) begin
       check_core_reset_outputs();
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -4682,6 +4778,7 @@ module tanana_xfr_tb;
              stat_operands_checked, stat_egress_checked, stat_ahb_checked, stat_probe_reads);
     $display("STAT stalls ingress %0d egress %0d egress-request %0d", stat_ingress_stall, stat_egress_stall,
              stat_egress_request_stall);
+    $display("STAT window macro reads checked %0d", stat_macro_reads);
     $display("STAT egress_last low after %0d core resets in %0d cycles before the first beat", stat_egress_last_resets,
              stat_egress_last_idle);
     for (int p = 0; p < PARTITIONS; p++)

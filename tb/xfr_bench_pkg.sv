@@ -173,6 +173,21 @@ package xfr_bench_pkg;
     bit address_accepted;
   endclass
 
+  // window macros, as the read check names them
+  localparam int MACRO_READ_LOW = 0;
+  localparam int MACRO_READ_HIGH = 1;
+  localparam int MACRO_WRITE_LOW = 2;
+  localparam int MACRO_WRITE_HIGH = 3;
+  localparam int WINDOW_MACROS = 4;
+
+  // Position of a part of an instance path, or -1
+  function automatic int path_find(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
   // bytes of a 128-bit beat
   function automatic byte unsigned beat_byte(bit [127:0] value, int index);
     return value[index*8 +: 8];
