@@ -70,7 +70,8 @@
       "+test=directed",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=ahb_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,7 @@ runs=(
   "+test=reset_core"
   "+test=reset_fabric"
   "+test=ahb"
+  "+test=ahb_reset"
 )
 period_ns=0.84
 

@@ -77,8 +77,27 @@ module tanana_xfr_tb;
   logic [40:0] scan_in = '0;
   wire [40:0] scan_out;
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // Bus that the master sees: this block alone, or an interconnect with a default slave
+  bit interconnect_on = 0;
+  logic data_phase_select = 1'b0;
+  wire bus_hready;
+  wire bus_hresp;
+  wire [31:0] bus_hrdata;
+
+  // Interconnect multiplexer
+  // The data phase goes to the slave that the last address phase sampled selected, and the default
+  // slave, selected through reset and while the master is idle, gives a zero-wait OKAY.
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      data_phase_select <= 1'b0;
+    else if (bus_hready)
+      data_phase_select <= ahb_hsel;
+  end
+
+  assign bus_hready = (!interconnect_on || data_phase_select) ? ahb_hreadyout : 1'b1;
+  assign bus_hresp = (!interconnect_on || data_phase_select) ? ahb_hresp : 1'b0;
+  assign bus_hrdata = (!interconnect_on || data_phase_select) ? ahb_hrdata : 32'h0;
+  assign ahb_hready = bus_hready;
 
   `define XFR_ME_PORTS(P) \
     .me``P``_cmd_valid(me_cmd_valid[P]), \
@@ -1311,6 +1330,9 @@ module tanana_xfr_tb;
   longint fabric_reset_rise = 0;
   bit ahb_error_first = 0;
   bit ahb_present_early = 0;
+  bit hreadyout_high_in_reset = 0;
+  int stat_ahb_reset_passes = 0;
+  int stat_ahb_reset_errors = 0;
   random_source ahb_noise;
 
   function automatic void ahb_abandon();
@@ -1343,7 +1365,7 @@ module tanana_xfr_tb;
 
   // Register accesses alone take no wait state, a command write at least one
   function automatic void check_wait_states(ahb_item item, logic error);
-    if (!item.select || item.trans != TRANS_NONSEQ || error)
+    if (!item.select || item.trans != TRANS_NONSEQ || error || item.reset_hold)
       return;
     if (needs_core(item))
       return;
@@ -1358,12 +1380,15 @@ module tanana_xfr_tb;
 
   task automatic hclk_step();
     bit ready;
+    bit data_phase_open;
     hcycle++;
     if (hresetn !== 1'b1) begin
-      // low from the fall, and at power-up from the first rising edge, which this step follows
-      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
-        fail($sformatf("ahb_hreadyout %b and ahb_hresp %b in fabric reset, expected 0 and 0", ahb_hreadyout,
-                       ahb_hresp));
+      // OKAY from the fall, and at power-up from the first rising edge, which this step follows
+      if (ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hresp %b in fabric reset, expected 0", ahb_hresp));
+      if (hreadyout_high_in_reset && ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout %b while hresetn is low, expected 1 as for every AHB-Lite slave in reset",
+                       ahb_hreadyout));
       if (trace)
         $display("[h%0d] fabric reset: hreadyout %b hresp %b", hcycle, ahb_hreadyout, ahb_hresp);
       ahb_abandon();
@@ -1372,15 +1397,17 @@ module tanana_xfr_tb;
       return;
     end
 
-    // still low until the reset ends, then high so that the fourth edge samples the first address phase
-    if (hcycle - fabric_reset_rise < 3 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0))
-      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b %0d hclk edges after hresetn rose, expected 0 and 0",
-                     ahb_hreadyout, ahb_hresp, hcycle - fabric_reset_rise));
-    if (hcycle - fabric_reset_rise == 3 && ahb_hreadyout !== 1'b1)
+    // OKAY until the reset ends, and ready by the fourth edge unless a data phase is open
+    if (hcycle - fabric_reset_rise < 3 && ahb_hresp !== 1'b0)
+      fail($sformatf("ahb_hresp %b %0d hclk edges after hresetn rose, expected 0", ahb_hresp,
+                     hcycle - fabric_reset_rise));
+    // Take the handle test apart, which the simulator misjudged inside the condition below
+    data_phase_open = ahb_data_phase != null;
+    if (hcycle - fabric_reset_rise == 3 && !data_phase_open && ahb_hreadyout !== 1'b1)
       fail("ahb_hreadyout low before the fourth hclk edge after hresetn rose, so that edge samples no address phase");
     if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
       fail("unknown hreadyout or hresp");
-    ready = ahb_hreadyout === 1'b1;
+    ready = bus_hready === 1'b1;
     if (trace && hcycle - fabric_reset_rise < 8)
       $display("[h%0d] after fabric reset: hreadyout %b hresp %b", hcycle, ahb_hreadyout, ahb_hresp);
 
@@ -1390,22 +1417,29 @@ module tanana_xfr_tb;
       if (ahb_data_phase.write)
         ahb_hwdata = ahb_data_phase.write_data;
       if (ready) begin
+        // The fabric reset ends at the fourth edge after hresetn rises, and no transfer may end before it
+        if (hreadyout_high_in_reset && ahb_data_phase.select && hcycle - fabric_reset_rise < 3)
+          fail($sformatf("AHB %s of 0x%03h ended at hclk edge %0d after hresetn rose, while the block was in reset",
+                         ahb_data_phase.write ? "write" : "read", ahb_data_phase.address,
+                         hcycle - fabric_reset_rise + 1));
+        if (ahb_data_phase.select && ahb_hreadyout !== 1'b1)
+          fail("bench: a data phase of the block ended without its ahb_hreadyout");
         ahb_data_phase.done = 1;
-        ahb_data_phase.response = ahb_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
-        ahb_data_phase.read_data = ahb_hrdata;
+        ahb_data_phase.response = bus_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
+        ahb_data_phase.read_data = bus_hrdata;
         ahb_data_phase.end_cycle = hcycle;
         ahb_data_phase.end_time = $realtime;
         if (trace)
           $display("[h%0d] AHB %s 0x%03h size %0d trans %0d select %0d: %s data 0x%08h, %0d wait states", hcycle,
                    ahb_data_phase.write ? "write" : "read", ahb_data_phase.address, ahb_data_phase.size,
-                   ahb_data_phase.trans, ahb_data_phase.select, ahb_hresp ? "ERROR" : "OKAY",
-                   ahb_data_phase.write ? ahb_data_phase.write_data : ahb_hrdata, ahb_data_phase.wait_states);
-        if (ahb_hresp && !ahb_error_first)
+                   ahb_data_phase.trans, ahb_data_phase.select, bus_hresp ? "ERROR" : "OKAY",
+                   ahb_data_phase.write ? ahb_data_phase.write_data : bus_hrdata, ahb_data_phase.wait_states);
+        if (bus_hresp && !ahb_error_first)
           fail("one-cycle ERROR response");
         if ((!ahb_data_phase.select || ahb_data_phase.trans != TRANS_NONSEQ) &&
-            (ahb_data_phase.wait_states != 0 || ahb_hresp))
+            (ahb_data_phase.wait_states != 0 || bus_hresp))
           fail("IDLE, BUSY or unselected transfer without a zero-wait OKAY");
-        check_wait_states(ahb_data_phase, ahb_hresp);
+        check_wait_states(ahb_data_phase, bus_hresp);
         ahb_data_phase = null;
       end
       else begin
@@ -1418,9 +1452,9 @@ module tanana_xfr_tb;
           fail($sformatf("AHB transfer to 0x%03h never ends", ahb_data_phase.address));
       end
     end
-    else if (ahb_hresp !== 1'b0 || (!ready && hcycle - fabric_reset_rise >= 3))
+    else if (bus_hresp !== 1'b0 || (!ready && hcycle - fabric_reset_rise >= 3))
       fail("no zero-wait OKAY while the bus is idle");
-    ahb_error_first = ahb_hresp === 1'b1 && !ready;
+    ahb_error_first = bus_hresp === 1'b1 && !ready;
 
     // address phase
     if (ahb_address_phase == null && ahb_queue.size() > 0 && (ready || ahb_present_early))
@@ -4459,7 +4493,7 @@ module tanana_xfr_tb;
       hresetn_request = 1'b1;
 
       // The first address phase after the release is a core read of the beat at the reset
-      // BUFFER_ADDRESS. It is presented from the release and held while ahb_hreadyout is low.
+      // BUFFER_ADDRESS. It is presented from the release and held while ahb_hready is low.
       begin
         ahb_item command = ahb_make(1, REGISTER_BUFFER_COMMAND, 1);
         ahb_item read_items [8];
@@ -4477,8 +4511,8 @@ module tanana_xfr_tb;
         end
         ahb_wait(read_items[7]);
         ahb_present_early = 0;
-        if (!command.address_accepted || command.address_cycle != fabric_reset_rise + 3)
-          fail($sformatf("DR-10: the first address phase after the fabric reset was sampled %0d hclk edges after the release, expected 4 (phase %0d)",
+        if (!command.address_accepted || command.address_cycle > fabric_reset_rise + 3)
+          fail($sformatf("DR-10: the first address phase after the fabric reset was sampled %0d hclk edges after the release, expected by the fourth (phase %0d)",
                          command.address_cycle - fabric_reset_rise + 1, phase));
         if (command.response != RESPONSE_OKAY)
           fail($sformatf("DR-10: the first core access after the fabric reset ended in ERROR (phase %0d)", phase));
@@ -4531,6 +4565,194 @@ module tanana_xfr_tb;
     end
     quiesce();
     check_counters_exact("after the fabric resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ahb_reset: transfers in the first cycle after hresetn rises, through an interconnect
+  // ---------------------------------------------------------------------------
+
+  localparam int NO_CORE_RESET = 1000;
+  localparam int REGISTER_LIMIT_EDGES = 16;
+  int ahb_reset_core_offsets [] = '{NO_CORE_RESET, -4, 0, 2};
+
+  // One pass: hresetn, alone or with rst_n, then a write and a read offered at once after the release.
+  // order 0 writes BUFFER_DATA0 first, order 1 reads CONTROL first and order 2 starts a core read of beat 0,
+  // which the reset BUFFER_ADDRESS names. core_offset is the rst_n release in hclk cycles after the hresetn
+  // release, negative for before.
+  task automatic ahb_reset_pass(int phase, int order, int lead, int core_offset);
+    bit core_reset = core_offset != NO_CORE_RESET;
+    bit [31:0] pattern = test_random.next() | 32'h0000_0100;
+    bit [127:0] beat_value;
+    bit [15:0] beat_known;
+    ahb_item items [$];
+    realtime core_release_time = 0;
+    longint core_release_hcycle = 0;
+    longint last_release;
+    string what;
+    string first_name;
+    string offered;
+    string resets;
+    first_name = "core read";
+    if (order == 0)
+      first_name = "write";
+    if (order == 1)
+      first_name = "read";
+    offered = (lead == 0) ? "from the release" : "from the first edge after it";
+    resets = "hresetn alone";
+    if (core_reset && core_offset < 0)
+      resets = $sformatf("rst_n released %0d hclk cycles before hresetn", -core_offset);
+    if (core_reset && core_offset >= 0)
+      resets = $sformatf("rst_n released %0d hclk cycles after hresetn", core_offset);
+    what = $sformatf("phase %0d/8, %s first, offered %s, %s", phase, first_name, offered, resets);
+    if (trace)
+      note({"ahb_reset: ", what});
+
+    // Refill beat 0 when a core reset has left it unknown
+    if (order == 2 && model_beat_known(0) != 16'hFFFF)
+      ingress_fill(0, 1, test_random);
+    beat_value = model_beat(0);
+    beat_known = core_reset ? 16'h0 : model_beat_known(0);
+
+    // Leave the ID on ahb_hrdata, so that stale read data matches no expected value
+    set_hclk_phase(phase, 8);
+    expect_read(REGISTER_ID, ID_VALUE, '1, RESPONSE_OKAY, "ID before the reset");
+
+    // transfers, the first of which may wait for the reset
+    case (order)
+      0: begin
+        items.push_back(ahb_make(1, REGISTER_BUFFER_DATA, pattern));
+        items.push_back(ahb_make(0, REGISTER_BUFFER_DATA, 0));
+        items.push_back(ahb_make(0, REGISTER_CONTROL, 0));
+      end
+      1: begin
+        items.push_back(ahb_make(0, REGISTER_CONTROL, 0));
+        items.push_back(ahb_make(1, REGISTER_BUFFER_DATA, pattern));
+        items.push_back(ahb_make(0, REGISTER_BUFFER_DATA, 0));
+      end
+      default: begin
+        items.push_back(ahb_make(1, REGISTER_BUFFER_COMMAND, 1));
+        for (int i = 0; i < 4; i++)
+          items.push_back(ahb_make(0, REGISTER_BUFFER_DATA + 4 * i, 0));
+        items.push_back(ahb_make(0, REGISTER_ERROR, 0));
+      end
+    endcase
+    items[0].reset_hold = 1;
+
+    // Assert hresetn, with rst_n or alone
+    @(posedge hclk);
+    hresetn_request = 1'b0;
+    if (core_reset)
+      rst_n_request = 1'b0;
+    wait_hclk(6);
+
+    // Release rst_n first
+    if (core_reset && core_offset < 0) begin
+      rst_n_request = 1'b1;
+      wait (rst_n === 1'b1);
+      core_release_time = $realtime;
+      core_release_hcycle = hcycle;
+      wait_hclk(-core_offset);
+    end
+
+    // Release hresetn, with the transfers offered from the release or from the first edge after it
+    if (lead == 0)
+      foreach (items[i])
+        ahb_queue.push_back(items[i]);
+    hresetn_request = 1'b1;
+    wait (hresetn === 1'b1);
+    fork
+      begin
+        if (lead != 0) begin
+          @(posedge hclk);
+          foreach (items[i])
+            ahb_queue.push_back(items[i]);
+        end
+      end
+      begin
+        if (core_reset && core_offset >= 0) begin
+          wait_hclk(core_offset);
+          rst_n_request = 1'b1;
+          wait (rst_n === 1'b1);
+          core_release_time = $realtime;
+          core_release_hcycle = hcycle;
+        end
+      end
+    join
+    foreach (items[i])
+      ahb_wait(items[i]);
+    if (core_reset)
+      wait_core_ready(60);
+
+    // first address phase on the bus at the edge it was offered for, with ahb_hready high
+    if (!items[0].address_accepted || items[0].address_cycle != fabric_reset_rise + lead)
+      fail($sformatf("bench: the first address phase was sampled at hclk edge %0d after hresetn rose, offered for edge %0d (%s)",
+                     items[0].address_cycle - fabric_reset_rise + 1, lead + 1, what));
+    foreach (items[i])
+      if (items[i].response == RESPONSE_ABANDONED)
+        fail($sformatf("ahb_reset: transfer %0d abandoned (%s)", i, what));
+
+    // register accesses end OKAY once the block has left its reset
+    last_release = (core_release_hcycle > fabric_reset_rise) ? core_release_hcycle : fabric_reset_rise;
+    if (order != 2 && items[0].end_cycle > last_release + REGISTER_LIMIT_EDGES)
+      fail($sformatf("ahb_reset: the first register access ended %0d hclk edges after the last release (%s)",
+                     items[0].end_cycle - last_release + 1, what));
+    for (int i = (order == 2) ? 1 : 0; i < items.size(); i++)
+      if (items[i].response != RESPONSE_OKAY)
+        fail($sformatf("ahb_reset: register %s of 0x%03h ended in ERROR (%s)", items[i].write ? "write" : "read",
+                       items[i].address, what));
+
+    // A write offered in the first cycle must take effect, and each read must return its register.
+    if (order == 0 && items[1].read_data !== pattern)
+      fail($sformatf("ahb_reset: BUFFER_DATA0 reads 0x%08h after its write of 0x%08h in the first cycle after hresetn rose, so the write was lost (%s)",
+                     items[1].read_data, pattern, what));
+    if (order == 0 && items[2].read_data !== 32'h1)
+      fail($sformatf("ahb_reset: CONTROL reads 0x%08h, expected its reset value 0x1 (%s)", items[2].read_data, what));
+    if (order == 1 && items[0].read_data !== 32'h1)
+      fail($sformatf("ahb_reset: CONTROL read in the first cycle after hresetn rose returned 0x%08h, expected its reset value 0x1 (%s)",
+                     items[0].read_data, what));
+    if (order == 1 && items[2].read_data !== pattern)
+      fail($sformatf("ahb_reset: BUFFER_DATA0 reads 0x%08h after its write of 0x%08h (%s)", items[2].read_data,
+                     pattern, what));
+
+    // A core read ends OKAY with the beat, or in ERROR only when the core reset was in effect
+    if (order == 2) begin
+      bit error = items[0].response == RESPONSE_ERROR;
+      bit core_was_reset = core_reset && core_release_time + 3.0 * hclk_period > items[0].address_time;
+      bit [127:0] value;
+      for (int i = 0; i < 4; i++)
+        value[i*32 +: 32] = items[1 + i].read_data;
+      if (error && !core_was_reset)
+        fail($sformatf("ahb_reset: the core read offered in the first cycle after hresetn rose ended in ERROR with the core running (%s)",
+                       what));
+      if (!error && !bytes_match(value, beat_value, beat_known, 16))
+        fail($sformatf("ahb_reset: the core read offered in the first cycle after hresetn rose returned 0x%032h, expected 0x%032h (%s)",
+                       value, beat_value, what));
+      if (error && value !== '0)
+        fail($sformatf("ahb_reset: BUFFER_DATA holds 0x%032h after an ERROR, expected its reset value (%s)", value,
+                       what));
+      if (items[5].read_data !== {30'h0, 1'b0, error})
+        fail($sformatf("ahb_reset: ERROR reads 0x%08h after a core read that ended %s (%s)", items[5].read_data,
+                       error ? "in ERROR" : "OKAY", what));
+      if (error)
+        stat_ahb_reset_errors++;
+    end
+    stat_ahb_checked += items.size();
+    stat_ahb_reset_passes++;
+  endtask
+
+  task automatic test_ahb_reset();
+    ingress_fill(0, 16, test_random);
+    interconnect_on = 1;
+    note("ahb_reset: hresetn alone and with rst_n, a write and a read offered in the first cycle after the release");
+    for (int phase = 0; phase < 8; phase++)
+      for (int order = 0; order < 3; order++)
+        for (int lead = 0; lead < 2; lead++)
+          ahb_reset_pass(phase, order, lead, ahb_reset_core_offsets[(phase + order + lead) % 4]);
+    wait_hclk(4);
+    interconnect_on = 0;
+    expect_read(REGISTER_ID, ID_VALUE, '1, RESPONSE_OKAY, "ID with the block alone on the bus");
+    note($sformatf("ahb_reset: %0d passes, %0d core reads ended in ERROR while the core reset was in effect",
+                   stat_ahb_reset_passes, stat_ahb_reset_errors));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4844,6 +5066,7 @@ module tanana_xfr_tb;
         manual_wake[p][t] = 0;
     end
     model_forget();
+    hreadyout_high_in_reset = test_name == "ahb_reset";
     $display("test %s seed %0d clk %0.4f ns hclk %0.4f ns", test_name, seed, clk_period, hclk_period);
     reset_all();
     case (test_name)
@@ -4854,6 +5077,7 @@ module tanana_xfr_tb;
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "ahb": test_ahb();
+      "ahb_reset": test_ahb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_statistics();

@@ -171,6 +171,7 @@ package xfr_bench_pkg;
     realtime address_time;
     realtime end_time;
     bit address_accepted;
+    bit reset_hold;
   endclass
 
   // window macros, as the read check names them
