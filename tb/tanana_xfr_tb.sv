@@ -4511,8 +4511,8 @@ module tanana_xfr_tb;
         end
         ahb_wait(read_items[7]);
         ahb_present_early = 0;
-        if (!command.address_accepted || command.address_cycle > fabric_reset_rise + 3)
-          fail($sformatf("DR-10: the first address phase after the fabric reset was sampled %0d hclk edges after the release, expected by the fourth (phase %0d)",
+        if (!command.address_accepted || command.address_cycle > fabric_reset_rise)
+          fail($sformatf("DR-10: the first address phase after the fabric reset was sampled %0d hclk edges after the release, expected at the first (phase %0d)",
                          command.address_cycle - fabric_reset_rise + 1, phase));
         if (command.response != RESPONSE_OKAY)
           fail($sformatf("DR-10: the first core access after the fabric reset ended in ERROR (phase %0d)", phase));
