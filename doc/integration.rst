@@ -129,15 +129,56 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with pins on its M9
 straps. The block's signals use M1 to M7 and its mesh M8 and M9, which is every
-metal layer below the pad layer, so you route nothing over it. The grid is
-designed for one feed point on each rail every 50 um, under a 16 um pad.
+metal layer below the pad layer, so you route nothing over it.
+
+The grid is designed for the 52 bumps below, 26 on each rail, and your bump
+array must put a bump of the stated rail at each point. Each bump has a 16 um
+pad, and bumps of one rail stand at least 50 um apart. A pad must land on every
+M9 strap of its rail whose centre lies under it, over the pad's whole 16 um
+length, because the block's drop was analysed with the current entering there.
+The M9 straps are 2 um wide, and a VDD and a VSS strap stand 3 um apart, so a
+pad covers two or three straps of its rail. Coordinates are in um from the
+block's lower left corner.
+
+.. list-table:: Bump plan
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Row
+     - y of the two bumps beside each partition centre
+     - y of the other bumps
+     - Rail at x = 28.517, 53.517, 78.517, 103.517, 128.517, 153.517, 185.760,
+       217.733, 242.733, 267.733, 292.733, 317.733, 342.733
+   * - 1 (south)
+     - 22.950
+     - 8.000
+     - VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD
+   * - 2
+     - 69.570
+     - 69.570
+     - VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS
+   * - 3
+     - 116.190
+     - 116.190
+     - VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD
+   * - 4 (north)
+     - 162.810
+     - 177.760
+     - VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS
+
+The two bumps beside each partition centre are those at x = 78.517 and
+103.517 (west partitions) and 267.733 and 292.733 (east partitions). In rows 1
+and 4 the other bumps sit 8 um from the die edge, where their pads cover the
+port-buffer strip. The file ``signoff/tanana_xfr.bumps.toml`` lists the same
+plan as the feed points of the drop analysis.
 
 Static IR drop inside the block is planned within 3% of the supply, 2.5% at
-the top level and 0.5% in a partition, measured from those feed points.
-Your chip grid's drop comes on top of it. The memories are taken at 3 mW for
-each of the 16 window macros and 6 mW for each of the 8 bank macros, 96 mW in
-all (estimates). With the logic's activity from the testbench's workload run,
-sign-off gives 258.5 mW for the whole block, each partition 41.6 mW of it.
+the top level and 0.5% in a partition, measured from those bumps. Your chip
+grid's drop comes on top of it. The memories are taken at 3 mW for each of the
+16 window macros and 6 mW for each of the 8 bank macros, 96 mW in all
+(estimates). With the logic's activity from the testbench's workload run,
+sign-off gives 258.5 mW for the whole block, each partition 41.6 mW of it, and a
+top-level drop of 1.7% on VDD and 1.5% on VSS.
 
 Hand-off views
 --------------

@@ -672,15 +672,13 @@ Power
 
 Standard-cell rows use M1 and M2 rails with M5 and M6 straps. The M5 straps
 cross the macros' M4 supply stripes at right angles. A partition stops at M6
-and has its supply pins on its M6 straps. A window macro takes its supply
-along M4 stripes across its 8.36 um width, so it gets M5 straps of its own at
-a 2.16 um pitch, four for each net across the macro, joined to the M6 straps.
-The partition's other M5 straps have a pitch of 2.7 um and its M6 straps
-5.4 um. With M5 straps at 5.4 um over the macros as well, the drop along the
-stripes reached 1.2%. The top routes signals up to M7 and
-has its mesh on M8 and M9, joined to the partition straps and to the straps
-over the banks by via stacks. Power enters from the chip's bumps, taken as one
-feed point for each rail on a 50 um grid under a 16 um pad.
+and has its supply pins on its M6 straps, a VDD and a VSS strap 0.384 um apart
+in each of eight rows 5.4 um apart. A window macro takes its supply along M4
+stripes across its 8.36 um width, so it gets M5 straps of its own at a 2.16 um
+pitch, four for each net across the macro, joined to the M6 straps. The
+partition's other M5 straps have a pitch of 2.7 um and its M6 straps 5.4 um.
+With M5 straps at 5.4 um over the macros as well, the drop along the stripes
+reached 1.2%.
 
 .. list-table::
    :header-rows: 1
@@ -705,10 +703,42 @@ logic. Static IR drop is limited to 3% per rail, and the drops of the two
 levels add. The 3% is split as 0.5% (3.5 mV at the typical 0.7 V) for a
 partition and 2.5% (17.5 mV) for the top, because the top carries the current
 of the whole cluster from the bumps, while a partition's own drop is 0.42%
-with its grid as built. The M8 straps are widened over the dense bands, and
-each port-buffer strip has an M8 strap pair of its own. As built, the top's
-drop is 5.5% on VDD and 6.8% on VSS where each partition's current enters its
-grid, over its share, so the grid still has to be strengthened there.
+with its grid as built.
+
+The top routes signals up to M7 and has its mesh on M8 and M9. Each partition
+draws 41.6 mW, about 59 mA, and the sign-off drop analysis feeds all of it into
+the middle of the partition's M6 supply straps, eight points of each net on
+one line across the partition. The top's grid is therefore built around that
+line and the bumps beside it:
+
+- Over each partition, eight 0.544 um M7 straps, VDD and VSS alternating at a
+  0.616 um pitch, stand over the line with the line midway between a VDD and a
+  VSS strap, so each net's current leaves its M6 pin within 0.31 um. The other
+  M7 straps over a partition keep a 5.4 um pitch and stand about 4.5 um from
+  the group, which leaves tracks beside it for the few top nets that cross a
+  partition.
+- Over the partitions the M8 straps follow the pin rows. Each row gets a pair,
+  the lower pin's net just below it and the upper pin's net just above it, each
+  1.7 um wide, which is what the 5.4 um row pitch leaves beside the 1 um
+  spacing of wide M8. Over the spine the M8 pairs are 2 um wide at a 6 um pitch,
+  and a narrower pair lies over each port-buffer strip.
+- The M9 straps are 2 um wide, the widest the rules allow, with a VDD and a VSS
+  strap 1.5 um either side of each partition's line and pairs every 6 um from
+  there. The west and east halves are mirrored, each following its own
+  partitions.
+- The M6 to M7 and M7 to M8 via arrays take a 78 nm cut pitch and the M8 to M9
+  arrays a 114 nm pitch, as the cut spacing rules need, so every crossing gets
+  the full array that fits.
+
+Power enters from 52 bumps, 26 on each rail, with 16 um pads and at least 50 um
+between bumps of one rail. They stand in four rows 46.6 um apart with VDD and
+VSS alternating every 25 um, so both rails are on every row, and at each column
+the rail changes from one row to the next. The outer rows run
+through the partitions' centres, where a VDD and a VSS bump stand 12.5 um
+either side of each partition's line, and their other bumps sit at the die
+edge over the port-buffer strips. The integration notes give the plan as
+coordinates. With the workload's activity, sign-off reads a top-level drop of
+1.7% on VDD and 1.5% on VSS, both at a partition's pin centre.
 
 Scan
 ----
