@@ -273,3 +273,33 @@ out the tap cells.
      - \-
      - \-
      - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - timing ECO, bump plan and grid at the partitions' pin centres, sign-off ir 1.72% VDD and 1.53% VSS
+     - +7.8
+     - 0
+     - +9.9 (FF)
+     - 0 tracks
+     - 0
+     - 50,025
+     - `top IR <2026-12-21-top-ir.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - timing ECO, second M9 strap moved to the pad edge, sign-off ir 1.78% and 1.81%, not kept
+     - +7.8
+     - 0
+     - +9.9 (FF)
+     - 0 tracks
+     - 0
+     - 50,024
+     - `top IR <2026-12-21-top-ir.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - timing ECO, control with the old M7 and the new M8 and M9
+     - +3.5
+     - 0
+     - +9.6 (FF)
+     - 0 tracks
+     - 0
+     - 49,923
+     - `top IR <2026-12-21-top-ir.rst>`_
