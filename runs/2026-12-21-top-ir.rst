@@ -1,5 +1,5 @@
-Top static IR drop: bump plan and grid at the partitions' entry points
-======================================================================
+Bump plan and grid for the top's static IR drop
+===============================================
 
 The routed top failed sign-off's ``ir`` check with 5.5% of drop on VDD and
 6.8% on VSS against 2.5%. These runs find where that drop accrues, replace the
@@ -23,15 +23,15 @@ partition draws the same current across its whole area through its own grid.
 
 The voltage file gives only cell and block terminals, so the drop along the
 grid was rebuilt from the current file, in an analysis of this run that is not
-part of the flow. Each segment's resistance comes from
-the routed layout's strap widths and via cut counts at the sheet and cut
-resistances in the sign-off script (0.38 ohm a square on M6, 0.401 on M7 to M9,
-8.2 ohm a cut on V6 and V7, 6.3 on V8). The network above M5 was then solved
-with the file's own currents into M5 and into each partition as its loads. The
-rebuilt drop at the worst partition terminal is 37.4 mV on VDD and 47.8 mV on
-VSS, against sign-off's 38.6 and 47.5 mV. The table splits it by level: the
-partition's own current, solved alone, by the power that each level
-dissipates, and the other loads' current by superposition.
+part of the flow. Each segment's resistance comes from the routed layout's
+strap widths and via cut counts at the sheet and cut resistances in the
+sign-off script (0.38 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a cut on
+V6 and V7, 6.3 on V8). The network above M5 was then solved with the file's own
+currents into M5 and into each partition as its loads. The rebuilt drop at the
+worst partition terminal is 37.4 mV on VDD and 47.8 mV on VSS, against
+sign-off's 38.6 and 47.5 mV. The table splits it by level. The partition's own
+current is solved alone and split by the power that each level dissipates, and
+the other loads add their share by superposition.
 
 .. list-table:: Worst partition terminal, old grid (partition 2), mV
    :header-rows: 1
@@ -72,7 +72,7 @@ dissipates, and the other loads' current by superposition.
 
 Half of the drop lay in the partition's own 0.288 um M6 pins, between their
 middle and the nearest M7 straps 2.5 and 2.9 um away. Most of the rest was M8
-and M9 carrying the current sideways and up to bumps 22 to 34 um away. The
+and M9 carrying the current sideways and up to bumps 21 to 34 um away. The
 nearest ground bumps sat on the partitions' inner edges, which is why VSS lost
 13.7 mV in M9. The vias took under 2 mV on either net.
 
@@ -82,16 +82,16 @@ Bump plan
 The plan now follows the floorplan. Each rail has 26 bumps with 16 um pads, on
 four rows 46.6 um apart, with VDD and VSS alternating every 25 um along a row,
 so both rails are on every row. At each column the rail changes from one row to
-the next, so bumps of one rail stand at least 50 um apart. The outer rows run through the partitions' centres, where a
-VDD and a VSS bump stand 12.5 um either side of each partition's pin centre.
-Their other bumps sit 8 um from the die edge, where the pads cover the
-port-buffer strips. The west and east halves are mirrored about the middle of
-the die, where one more bump closes the gap. The floorplan stage checks the
-distances and the equal counts, and stops where a rule is broken. A pad feeds
-every M9 strap of its rail whose centre lies under it, with a feed point every
-2 um along the strap under the pad, which sign-off takes as 2 um squares that
-cover the strap under the pad. The integration notes state the plan as the
-block's requirement on the chip.
+the next, so bumps of one rail stand at least 50 um apart. The outer rows run
+through the partitions' centres, where a VDD and a VSS bump stand 12.5 um
+either side of each partition's pin centre. Their other bumps sit 8 um from the
+die edge, where the pads cover the port-buffer strips. The west and east halves
+are mirrored about the middle of the die, where one more bump closes the gap.
+The floorplan stage checks the distances and the equal counts, and stops where
+a rule is broken. A pad feeds every M9 strap of its rail whose centre lies
+under it, with a feed point every 2 um along the strap under the pad, which
+sign-off takes as 2 um squares that cover the strap under the pad. The
+integration notes state the plan as the block's requirement on the chip.
 
 .. list-table:: Bump plans
    :header-rows: 1
@@ -180,20 +180,21 @@ M7 tracks, hold buffers and clock spread
 ----------------------------------------
 
 The earlier trial with M7 straps at 2.7 um over the partitions raised the hold
-buffers from 2.2% to 3.9% and the spread from 78.8 to 88.9 ps. Over the
-partitions the top routes almost nothing on M7: 166 um of signal wire (four
-nets to the north strip's scan path) on the old grid and 177 um on the new
+buffers from 2.2% to 3.9% and the spread from 78.8 to 88.9 ps. The top routes
+almost nothing on M7 over the partitions, 166 um of signal wire (four nets that
+cross partition 0 to the north strip) on the old grid and 177 um on the new
 one, and no clock wire. The spine's M7 straps did not change. So no net lost
 its tracks to the straps over the partitions.
 
-The hold buffers that rose are scan-shift buffers in the hub. In the new run the
-3,692 hold buffers (2,191 before) feed 2,088 scan inputs (1,502 before) and 161
-data inputs (176 before), most of them at the sequencers. Any change of the grid moves the placement: the run
-below that kept the old M7 and changed only M8 and M9, which no signal uses,
-moved 16,401 cells by more than 1 um and came to 3.6% of hold buffers and
-92.5 ps of spread. The hold buffers and the spread therefore vary from one
-placement to the next by about as much as the trial moved them, and the new
-grid is not their cause. Both stay within their limits (10% and 100 ps).
+The hold buffers that rose are scan-shift buffers in the hub. In the new run
+the 3,692 hold buffers (2,191 before) feed 2,088 scan inputs (1,502 before) and
+161 data inputs (176 before), most of them at the sequencers. Any change of the
+grid moves the placement. The control run below kept the old M7 and changed
+only M8 and M9, which no signal uses, and still moved 16,401 cells by more than
+1 um and came to 3.6% of hold buffers and 92.5 ps of spread. The hold buffers
+and the spread therefore vary from one placement to the next by about as much
+as the trial moved them, and the new grid is not their cause. Both stay within
+their limits (10% and 100 ps).
 
 Results
 -------
@@ -231,6 +232,11 @@ Results
      - +9.9 ps
      - +9.9 ps
      - +9.6 ps
+   * - Sign-off ``slack``, worst setup and hold
+     - +2.7 ps, +9.3 ps
+     - +4.0 ps, +7.4 ps
+     - not run
+     - not run
    * - Hold buffers, share of the top's cell area
      - 2.2%
      - 3.7%
@@ -267,8 +273,8 @@ What was not run
 ----------------
 
 The whole sign-off and flat timing were not run on the new grid. Sign-off's
-``routing``, ``grid`` and ``macros`` checks pass on it, with no router
-violation, open or short. The changed power plan has not had its design review
-yet. With both rails within
-the limit, the pending row for ``tanana_xfr:ir`` now has nothing failing under
-it.
+``routing``, ``grid``, ``macros``, ``slack``, ``drc`` and ``lvs`` checks pass
+on it, with no router violation, open or short. The ``drc`` deck ran on 145 of
+the die's 722 windows, the sample that the check draws. The changed power plan
+has not had its design review yet. With both rails within the limit, the
+pending row for ``tanana_xfr:ir`` now has nothing failing under it.
