@@ -303,6 +303,8 @@ out the tap cells.
      - 0
      - 49,923
      - `top IR <2026-12-21-top-ir.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
      - timing ECO, spine pins toward the hub, east partitions mirrored
      - +3.4
      - 0
