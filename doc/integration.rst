@@ -149,7 +149,7 @@ block's lower left corner.
      - y of the two bumps beside each partition centre
      - y of the other bumps
      - Rail at x = 28.517, 53.517, 78.517, 103.517, 128.517, 153.517, 185.760,
-       217.733, 242.733, 267.733, 292.733, 317.733, 342.733
+       217.787, 242.787, 267.787, 292.787, 317.787, 342.787
    * - 1 (south)
      - 22.950
      - 8.000
@@ -168,7 +168,7 @@ block's lower left corner.
      - VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS VDD VSS
 
 The two bumps beside each partition centre are those at x = 78.517 and
-103.517 (west partitions) and 267.733 and 292.733 (east partitions). In rows 1
+103.517 (west partitions) and 267.787 and 292.787 (east partitions). In rows 1
 and 4 the other bumps sit 8 um from the die edge, where their pads cover the
 port-buffer strip. The file ``signoff/tanana_xfr.bumps.toml`` lists the same
 plan as the feed points of the drop analysis.

@@ -535,8 +535,9 @@ at y = 50.880 um. A partition's pins are on M5, whose tracks have a pitch of
 0.048 um in x. A partition is also built of the kit's rows, so its corner keeps
 the 0.054 um site grid in x and a boundary of two rows in y. Both grids in x
 meet every 0.432 um. The west partitions stand at x = 0, and the east ones at
-x = 189.216 um, the highest point of that grid from which they fit in the die.
-This leaves 0.270 um between them and the east edge.
+x = 189.270 um, the highest point of that grid from which they fit in the die with
+their pins on it in MY and R180. This leaves 0.216 um between them and the east
+edge.
 
 The spine runs across the whole width. Four banks form a group of 90.64 um at
 each end of the spine, 10.8 um from the die edge, which leaves a column there

@@ -28,8 +28,11 @@ foreach inst $partition_insts {
             foreach box [$mpin getGeometry] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-                if {[$inst getOrient] eq "MX"} {
+                if {[$inst getOrient] in {MX R180}} {
                     set y [expr {[$inst_box yMax] - [$inst_box yMin] - $y}]
+                }
+                if {[$inst getOrient] in {MY R180}} {
+                    set x [expr {[$inst_box xMax] - [$inst_box xMin] - $x}]
                 }
                 lappend pins [list [expr {([$inst_box yMin] + $y) / $dbu}] $net]
                 set pin_x [expr {([$inst_box xMin] + $x) / $dbu}]
