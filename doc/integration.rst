@@ -133,13 +133,19 @@ straps. The block's signals use M1 to M7 and its mesh M8 and M9, which is every
 metal layer below the pad layer, so you route nothing over it.
 
 The grid is designed for the 52 bumps below, 26 on each rail, and your bump
-array must put a bump of the stated rail at each point. Each bump has a 16 um
-pad, and bumps of one rail stand at least 50 um apart. A pad must land on every
-M9 strap of its rail whose centre lies under it, over the pad's whole 16 um
-length, because the block's drop was analysed with the current entering there.
-The M9 straps are 2 um wide, and a VDD and a VSS strap stand 3 um apart, so a
-pad covers two or three straps of its rail. Coordinates are in um from the
-block's lower left corner.
+array must put a bump of the stated rail at each point. Each bump is a square
+16 um pad, centred on its point and aligned to the block's axes, and bumps of
+one rail stand at least 50 um apart. The drop was analysed with each bump's
+current entering the block at the feed points that
+``signoff/tanana_xfr.bumps.toml`` lists for it, every 2 um along each M9
+strap of its rail under the pad. Your pad must cover all of them. The M9
+straps are 2 um wide, and a VDD and a VSS strap stand 3 um apart, so a pad
+covers two or three straps of its rail. Coordinates are in um from the
+block's lower left corner with the block placed R0. The plan is not
+symmetric in the rails, so place the block R0 or MY only, and give it a bump
+map of its own in MY: mirrored about the x axis, every bump would land on the
+other rail. The outer pads reach the block's north and south edges, so keep
+another instance's bumps at least 9 um beyond those edges.
 
 .. list-table:: Bump plan
    :header-rows: 1
@@ -173,9 +179,13 @@ and 4 the other bumps sit 8 um from the die edge, where their pads cover the
 port-buffer strip. The file ``signoff/tanana_xfr.bumps.toml`` lists the same
 plan as the feed points of the drop analysis.
 
-Static IR drop inside the block is planned within 3% of the supply, 2.5% at
-the top level and 0.5% in a partition, measured from those bumps. Your chip
-grid's drop comes on top of it. The memories are taken at 3 mW for each of the
+The block draws 258.5 mW at the typical corner with the workload's activity,
+about 369 mA on each rail at 0.7 V, or 14.2 mA a bump on average. Static IR
+drop inside the block is planned within 3% of the supply, 2.5% at the top
+level and 0.5% in a partition, measured from those bumps. Timing is signed
+off at the slow corner's 0.63 V, 10% below the nominal 0.7 V, so your grid,
+package and regulator must hold every bump at 0.651 V or more, which leaves
+them 7% of the supply once the block's own 3% is taken. The memories are taken at 3 mW for each of the
 16 window macros and 6 mW for each of the 8 bank macros, 96 mW in all
 (estimates). With the logic's activity from the testbench's workload run,
 sign-off gives 258.5 mW for the whole block, each partition 41.6 mW of it, and a

@@ -507,9 +507,9 @@ therefore made wider, and its height follows from its area.
      - 371.520 x 185.760 um
      - 2 x 182.034 + the channel, then half the width in whole rows
    * - Channel between partitions 0 and 1, 2 and 3
-     - 7.182 um
-     - the 7.452 um that the rounding leaves, less 0.270 um that puts the
-       east partitions on the grids of their sites and pins (below)
+     - 7.236 um
+     - the 7.452 um that the rounding leaves, less 0.216 um that puts the
+       mirrored east partitions on the grids of their sites and pins (below)
    * - Port-buffer strip
      - 2.16 um
      - 8 rows between each partition and the die edge
@@ -708,7 +708,7 @@ reached 1.2%.
      - 48 mW
 
 The window macros alone put 1.63 W/mm2 over a partition and the banks
-1.38 W/mm2 over the spine on average, 3.2 W/mm2 over a bank pair, before any
+1.32 W/mm2 over the spine on average, 3.2 W/mm2 over a bank pair, before any
 logic. Static IR drop is limited to 3% per rail, and the drops of the two
 levels add. The 3% is split as 0.5% (3.5 mV at the typical 0.7 V) for a
 partition and 2.5% (17.5 mV) for the top, because the top carries the current
@@ -736,13 +736,20 @@ line and the bumps beside it:
   strap 1.5 um either side of each partition's line and pairs every 6 um from
   there. The west and east halves are mirrored, each following its own
   partitions.
+- Below the mesh the top's rows take M1 and M2 rails, M5 straps 0.12 um wide
+  at a 2.7 um pitch, which also cross the banks' M4 stripes, and M6 straps
+  0.288 um wide at a 5.4 um pitch. Over the spine the M7 straps are 0.544 um
+  wide at a 10.8 um pitch. The pair over a port-buffer strip is what the
+  generator fits beside the partition's last row pair: 0.424 um wide straps
+  over the south strip and 0.212 um over the north strip.
 - The M6 to M7 and M7 to M8 via arrays take a 78 nm cut pitch and the M8 to M9
   arrays a 114 nm pitch, as the cut spacing rules need, so every crossing gets
   the full array that fits.
 
 Power enters from 52 bumps, 26 on each rail, with 16 um pads and at least 50 um
 between bumps of one rail. They stand in four rows 46.6 um apart with VDD and
-VSS alternating every 25 um, so both rails are on every row, and at each column
+VSS alternating every 25 um in each half of the die and 32 um apart at the
+centre column, so both rails are on every row, and at each column
 the rail changes from one row to the next. The outer rows run
 through the partitions' centres, where a VDD and a VSS bump stand 12.5 um
 either side of each partition's line, and their other bumps sit at the die
