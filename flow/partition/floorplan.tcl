@@ -17,22 +17,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core at the target utilization
+# Keep the outline frozen at RTL freeze
+# It was sized at 56% utilization of the synthesized cells and macros then, 182.034 x 41.580 um (7,568.97 um2).
 # The width of 3371 sites leaves the top's 2:1 outline a spine of 93 um between the partition rows, enough for
-# the 84 um banks and the push-station bands, with 48 flop bytes at 56%. Only the height follows the area.
-# The height is a whole number of row pairs, so that copies mirrored about the x axis keep their rails.
-set utilization 0.56
+# the 84 um banks and the push-station bands. The height is a whole number of row pairs, so that copies mirrored
+# about the x axis keep their rails.
 set die_width 182.034
+set die_height 41.580
 set margin_x 0.324
 set margin_y 0.540
 set macro_height 33.6
 set core_width [expr {$die_width - 2 * $margin_x}]
-set needed_height [expr {$cell_area / $utilization / $core_width}]
-set least_height [expr {$macro_height + $macro_halo}]
-# Take the row count nearest the target, so that utilization lands on either side of it
-set row_pairs [expr {max(round($needed_height / (2 * $row_height)), int(ceil($least_height / (2 * $row_height))))}]
-set core_height [expr {$row_pairs * 2 * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set row_pairs [expr {round($core_height / (2 * $row_height))}]
+if {abs($row_pairs * 2 * $row_height - $core_height) > 1e-6 || $core_height < $macro_height + $macro_halo} {
+    error "core height $core_height um is no whole number of row pairs or leaves no room for the macros"
+}
 puts [format "Floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $core_width $core_height $die_width $die_height]
 
