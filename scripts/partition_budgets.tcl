@@ -6,6 +6,10 @@ set budget_file constraints/xfr_partition_budgets.sdc
 if {[info exists ::env(BUDGET_FILE)]} {
     set budget_file $::env(BUDGET_FILE)
 }
+set port_file signoff/xfr_partition.ports.toml
+if {[info exists ::env(PORT_FILE)]} {
+    set port_file $::env(PORT_FILE)
+}
 set corners {SS FF}
 
 # Read the routed top and its extracted wires with the sign-off constraints of functional mode
@@ -17,19 +21,30 @@ foreach corner $corners {
 }
 read_sdc constraints/tanana_xfr.sdc
 
-# Read the partition's reference terms and registers
+# Read the partition's reference terms, registers and paths from an input port straight to an output port
 set terms [dict create]
+set driver_delays [dict create]
 set references [dict create]
+set feedthroughs {}
 set channel [open $reports/partition_reference.txt]
 foreach line [split [read $channel] "\n"] {
     switch -- [lindex $line 0] {
         port {
-            lassign $line kind name direction corner side term
+            lassign $line kind name direction corner side term driver_delay
             dict set terms $direction $name $corner $side $term
+            if {$direction eq "input"} {
+                if {$driver_delay eq ""} {
+                    error "the partition reference of $name has no driver delay; run scripts/partition_reference.tcl again"
+                }
+                dict set driver_delays $name $corner $side $driver_delay
+            }
         }
         reference {
             lassign $line kind corner pin early late mean
             dict set references $corner [list $pin $early $late $mean]
+        }
+        through {
+            lappend feedthroughs [lrange $line 1 2]
         }
     }
 }
@@ -70,15 +85,24 @@ proc worst_path {args} {
 
 # Give the partition's term of a port, or where the port has no path there, the term of its direction
 # that gives the tightest budget. A larger term makes an input budget smaller and an output budget larger.
+# An input's term leaves out the partition's own model of its driver, which the top's driver replaces.
 proc partition_term {direction name corner side} {
-    global terms
+    global terms driver_delays
     if {[dict exists $terms $direction $name $corner $side]} {
-        return [dict get $terms $direction $name $corner $side]
+        set term [dict get $terms $direction $name $corner $side]
+        if {$direction eq "input"} {
+            set term [expr {$term - [dict get $driver_delays $name $corner $side]}]
+        }
+        return $term
     }
     set known {}
     dict for {other by_corner} [dict get $terms $direction] {
         if {[dict exists $by_corner $corner $side]} {
-            lappend known [dict get $by_corner $corner $side]
+            set term [dict get $by_corner $corner $side]
+            if {$direction eq "input"} {
+                set term [expr {$term - [dict get $driver_delays $other $corner $side]}]
+            }
+            lappend known $term
         }
     }
     if {![llength $known]} {
@@ -97,6 +121,43 @@ proc mean_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# Give the capacitance that a net of the top puts on a partition pin's driver beyond the partition's own pin, the
+# larger of rise and fall, in fF
+proc outside_load {pin_name corner} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    with_output_to_variable text { report_net -scene $corner -digits 3 [get_full_name $net] }
+    if {![regexp -line {^ Total capacitance: ([0-9.]+)(?:-([0-9.]+))?$} $text -> low high]} {
+        error "no capacitance of the net at $pin_name at $corner"
+    }
+    set total [expr {$high eq "" ? $low : $high}]
+    set own 0.0
+    set escaped [regsub -all {[][]} $pin_name {\\&}]
+    if {[regexp -line "^ $escaped input \\(\[^)\]*\\) (\[0-9.\]+)(?:-(\[0-9.\]+))?" $text -> low high]} {
+        set own [expr {$high eq "" ? $low : $high}]
+    }
+    expr {$total - $own}
+}
+
+# Give the top's driver of a partition input pin as {instance/pin cell pin}, and the time that its path spends in
+# that driver, from its input to its output
+proc top_driver {pin_name points} {
+    set net [[[ord::get_db_block] findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
+    set net [$net getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set output "[$inst getName]/[[$iterm getMTerm] getName]"
+            set index [lsearch -exact $points $output]
+            if {$index < 2 || $index % 2} {
+                error "the path to $pin_name does not pass its driver $output"
+            }
+            set delay [expr {[lindex $points [expr {$index + 1}]] - [lindex $points [expr {$index - 1}]]}]
+            return [list $output [[$inst getMaster] getName] [[$iterm getMTerm] getName] $delay]
+        }
+    }
+    error "the top drives $pin_name from no cell"
+}
+
 # Find the partitions and their clock pins
 set block [ord::get_db_block]
 set instances {}
@@ -111,27 +172,44 @@ if {[llength $instances] != 4} {
 }
 puts "Budgets: partitions [join $instances {, }]"
 
+# Take the worse of a budget and the one kept, and the same for a microengine port's floor
+proc keep_worst {name side record floor} {
+    global budgets floors
+    set worse [expr {$side eq "max" ? ">" : "<"}]
+    set budget [lindex $record 0]
+    if {![dict exists $budgets $name $side] || [expr "$budget $worse [lindex [dict get $budgets $name $side] 0]"]} {
+        dict set budgets $name $side $record
+    }
+    if {[string match me_* $name]} {
+        if {![dict exists $floors $name $side] || [expr "$floor $worse [dict get $floors $name $side]"]} {
+            dict set floors $name $side $floor
+        }
+    }
+}
+
 # Measure what the top's paths leave at every partition pin
 # Each budget is the time of the top's event at the pin, in the partition's frame (the top's arrival at its
-# clock pin on that path taken off), less the partition's term. The partition's own timing then sees each
-# boundary path as the top does, but for its own port drivers and loads. A microengine port never gets less
-# than the top's port budget with the port buffer and wire, because the specification locks that budget.
+# clock pin on that path taken off), less the partition's term. A microengine port never gets less than the
+# top's port budget with the port buffer and wire, because the specification locks that budget.
 set budgets [dict create]
 set floors [dict create]
 set unmeasured [dict create]
+set loads [dict create]
+set arrivals [dict create]
 foreach instance $instances {
     set clock_pin [get_pins $instance/clk]
     foreach iterm [[$block findInst $instance] getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
             continue
         }
         set name [$mterm getName]
         set pin_name "$instance/$name"
         set pin [get_pins $pin_name]
         set direction [expr {[$mterm getIoType] eq "INPUT" ? "input" : "output"}]
-        set microengine [string match me_* $name]
+        dict set budgets $name direction $direction
         foreach corner $corners {
+            dict set loads $name $instance $corner [outside_load $pin_name $corner]
             foreach side {max min} {
                 if {$direction eq "input"} {
                     set path [worst_path -to $pin -path_delay $side -scenes $corner]
@@ -151,29 +229,56 @@ foreach instance $instances {
                     set partition_clock [lindex [dict get $path target_clock_path] end]
                     set top_register [lrange [dict get $path source_clock_path] end-1 end]
                     set event [expr {[dict get $path data_arrival_time] - $partition_clock - [dict get $path crpr]}]
-                    set budget [expr {$event - $term}]
-                    set floor [expr {[dict get $path data_arrival_time] - [lindex $top_register 1]}]
-                } else {
-                    set partition_clock [lindex [dict get $path source_clock_path] end]
-                    set top_register [lrange [dict get $path target_clock_path] end-1 end]
-                    set at_pin [dict get [dict get $path source_path] [get_full_name $pin]]
-                    set required [expr {$side eq "max" ? $at_pin + [dict get $path slack] : $at_pin - [dict get $path slack]}]
-                    set budget [expr {$term - ($required - $partition_clock)}]
-                    set floor [expr {[dict get $path data_arrival_time] - $at_pin + [dict get $path margin]}]
+                    set driver [top_driver $pin_name [dict get $path source_path]]
+                    dict set arrivals $name $instance $corner $side [list $event $term $top_register $partition_clock \
+                        [expr {[dict get $path data_arrival_time] - [lindex $top_register 1]}] $driver [dict get $path slack]]
+                    continue
                 }
-                set record [list $budget $instance $corner $top_register $partition_clock]
-                set worse [expr {$side eq "max" ? ">" : "<"}]
-                if {![dict exists $budgets $name $side] || [expr "$budget $worse [lindex [dict get $budgets $name $side] 0]"]} {
-                    dict set budgets $name $side $record
-                }
-                if {$microengine} {
-                    if {![dict exists $floors $name $side] || [expr "$floor $worse [dict get $floors $name $side]"]} {
-                        dict set floors $name $side $floor
-                    }
-                }
+                set partition_clock [lindex [dict get $path source_clock_path] end]
+                set top_register [lrange [dict get $path target_clock_path] end-1 end]
+                set at_pin [dict get [dict get $path source_path] [get_full_name $pin]]
+                set required [expr {$side eq "max" ? $at_pin + [dict get $path slack] : $at_pin - [dict get $path slack]}]
+                set budget [expr {$term - ($required - $partition_clock)}]
+                set floor [expr {[dict get $path data_arrival_time] - $at_pin + [dict get $path margin]}]
+                keep_worst $name $side [list $budget $instance $corner $top_register $partition_clock ""] $floor
             }
         }
-        dict set budgets $name direction $direction
+    }
+}
+
+# Give each input the top's driver and outside load of the partition where its setup slack at SS is least
+# That slack counts the slew at the pin through the partition's view, so the model pin is the one whose arrival
+# and slew bind together. The partition's constraints repeat that driver and load, so an input's budget takes the
+# event to the input of that driver: the top's arrival at the pin, less that driver's delay at the same corner and
+# side. The partition's own timing then adds the driver back, and sees each pin's arrival as the top does.
+set models [dict create]
+dict for {name by_instance} $arrivals {
+    set model ""
+    set least ""
+    dict for {instance by_corner} $by_instance {
+        if {[dict exists $by_corner SS max] && ($least eq "" || [lindex [dict get $by_corner SS max] 6] < $least)} {
+            set least [lindex [dict get $by_corner SS max] 6]
+            set model $instance
+        }
+    }
+    if {$model eq ""} {
+        error "no path of the top reaches $name at SS"
+    }
+    dict set models $name $model
+    dict for {instance by_corner} $by_instance {
+        dict for {corner by_side} $by_corner {
+            dict for {side record} $by_side {
+                lassign $record event term top_register partition_clock at_pin driver slack
+                if {[dict exists $by_instance $model $corner $side]} {
+                    set driver_delay [lindex [dict get $by_instance $model $corner $side] 5 3]
+                } else {
+                    set driver_delay [lindex $driver 3]
+                }
+                set budget [expr {$event - $driver_delay - $term}]
+                keep_worst $name $side [list $budget $instance $corner $top_register $partition_clock ""] \
+                    [expr {$at_pin - $driver_delay}]
+            }
+        }
     }
 }
 
@@ -184,12 +289,99 @@ dict for {name floor_sides} $floors {
         set budget [lindex [dict get $budgets $name $side] 0]
         if {($side eq "max" && $floor > $budget) || ($side eq "min" && $floor < $budget)} {
             dict set budgets $name $side [lreplace [dict get $budgets $name $side] 0 0 $floor]
-            dict set budgets $name $side [linsert [dict get $budgets $name $side] end floor]
+            dict set budgets $name $side [lreplace [dict get $budgets $name $side] 5 5 floor]
             incr floored
         }
     }
 }
 puts "Budgets: $floored microengine figures held at the top's port budget with its buffer and wire"
+
+# Choose each port's driver and load
+# An input takes the driver and outside load of its model partition at both corners and sides, and a pin that
+# no path of the top reaches takes those of the partition with the most load there. A drive-8 buffer, being
+# slower, keeps setup on the safe side where it stands in for a stronger driver. An output takes the
+# largest outside load of the four partitions at either corner for setup and the smallest for hold.
+set boundary [dict create]
+set stronger 0
+foreach name [dict keys $loads] {
+    set by_instance [dict get $loads $name]
+    if {[dict get $budgets $name direction] eq "output"} {
+        set all_loads {}
+        dict for {instance by_corner} $by_instance {
+            lappend all_loads {*}[dict values $by_corner]
+        }
+        dict set boundary $name max [list "" "" [tcl::mathfunc::max {*}$all_loads]]
+        dict set boundary $name min [list "" "" [tcl::mathfunc::min {*}$all_loads]]
+        continue
+    }
+    if {[dict exists $models $name]} {
+        set model [dict get $models $name]
+    } else {
+        set model ""
+        set most -1.0
+        dict for {instance by_corner} $by_instance {
+            if {[dict get $by_corner SS] > $most} {
+                set most [dict get $by_corner SS]
+                set model $instance
+            }
+        }
+    }
+    set iterm [[$block findInst $model] findITerm $name]
+    set cell ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set cell [list [[[$other getInst] getMaster] getName] [[$other getMTerm] getName]]
+        }
+    }
+    if {$cell eq ""} {
+        error "the top drives $model/$name from no cell"
+    }
+
+    # Stand a drive-8 buffer of the same threshold in for a stronger driver, which sign-off does not take as a port model
+    if {[regexp {^(BUF|INV)x(\d+)f?(_ASAP7_75t_\w+)$} [lindex $cell 0] -> kind strength flavour] && $strength > 8} {
+        set cell [list ${kind}x8$flavour [lindex $cell 1]]
+        if {$kind eq "INV" && ![llength [get_lib_cells -quiet */INVx8$flavour]]} {
+            error "no drive-8 inverter stands in for the top's [lindex $cell 0] at $model/$name"
+        }
+        incr stronger
+    }
+    set load [tcl::mathfunc::max {*}[dict values [dict get $by_instance $model]]]
+    dict set boundary $name max [list {*}$cell $load]
+    dict set boundary $name min [list {*}$cell $load]
+}
+
+puts "Budgets: $stronger inputs driven by a drive-8 buffer in place of the top's stronger one"
+
+# Measure each path from an input pin straight to an output pin as the one path it is
+# Its allowance is the time from the event at the input of the model's driver to the top's requirement at the
+# output pin. In the partition's frame the input delay starts at the late arrival of the reference register,
+# which the bound adds back, and the output delay is taken off the bound.
+set straight [dict create]
+foreach pair $feedthroughs {
+    lassign $pair input output
+    foreach instance $instances {
+        foreach corner $corners {
+            set path [worst_path -through [get_pins $instance/$input] -through [get_pins $instance/$output] \
+                -path_delay max -scenes $corner]
+            if {$path eq ""} {
+                error "the top has no path from $instance/$input to $instance/$output at $corner"
+            }
+            set points [dict get $path source_path]
+            set model [dict get $models $input]
+            set driver_delay [lindex [dict get $arrivals $input $model $corner max] 5 3]
+            set at_input [dict get $points $instance/$input]
+            set at_output [dict get $points $instance/$output]
+            set required [expr {$at_output + [dict get $path slack]}]
+            set allowance [expr {$required - ($at_input - $driver_delay)}]
+            set reference_late [lindex [dict get $references $corner] 2]
+            set figure [expr {$allowance + $reference_late}]
+            set record [list $figure $instance $corner $allowance [expr {$at_output - $at_input}] [dict get $path slack]]
+            if {![dict exists $straight $output] || $figure < [lindex [dict get $straight $output] 0]} {
+                dict set straight $output [list {*}$record $input]
+            }
+        }
+    }
+}
 
 # Join the bits of each bus for the report, keeping the worst bit and the lowest max
 set groups [dict create]
@@ -222,13 +414,46 @@ proc port_kind {name direction} {
     return "$place ${direction}s"
 }
 
-# Write one budget a port, rounded outwards to 0.1 ps
+# Round a budget outwards to 0.1 ps
+proc rounded {value side} {
+    expr {$side eq "max" ? ceil($value * 10) / 10.0 : floor($value * 10) / 10.0}
+}
+
+# Write the drivers and loads, then one budget a port
 # Writing a new file and renaming it keeps the old file whole if this session stops.
 set lines [list "# Partition port budgets, generated by scripts/partition_budgets.tcl" \
-    "# Rebuild them with make budgets rather than editing this file." ""]
+    "# Rebuild them with make budgets rather than editing this file. The same run writes their sign-off" \
+    "# entries into $port_file." ""]
 lappend lines "# Measured on [string trimright $results /]/final.odb with its extracted wires, and the partition's reference terms in"
 lappend lines "# $reports/partition_reference.txt. Each delay counts from the mean clock arrival at the"
-lappend lines "# partition's registers and is the worst of the four partitions at SS and FF."
+lappend lines "# partition's registers and is the worst of the four partitions at SS and FF. An input's delay"
+lappend lines "# ends at the input of its driver below, whose delay the partition's timing adds. The partition's"
+lappend lines "# constraints read this file twice: once for the drivers and loads, before the budgets' reference"
+lappend lines "# register is chosen, and once in functional mode for the budgets."
+lappend lines "" "if {\$::budget_section eq \"boundary\"} {"
+lappend lines "    # Drivers of the top at each input pin, with the top's load beyond the pin"
+lappend lines "    if {!\[info exists ::port_drivers\] || \$::port_drivers} {"
+set driver_lines {}
+set input_load_lines {}
+set output_load_lines {}
+foreach name [lsort -dictionary [dict keys $boundary]] {
+    foreach side {max min} {
+        lassign [dict get $boundary $name $side] cell cell_pin load
+        set load [format %.2f [expr {$side eq "max" ? ceil($load * 100) / 100.0 : floor($load * 100) / 100.0}]]
+        if {[dict get $budgets $name direction] eq "input"} {
+            if {$side eq "max"} {
+                lappend driver_lines [format "        set_driving_cell -lib_cell %s -pin %s \[get_ports {%s}\]" $cell $cell_pin $name]
+                lappend input_load_lines [format "    set_load %s \[get_ports {%s}\]" $load $name]
+            }
+        } else {
+            lappend output_load_lines [format "    set_load -%s %s \[get_ports {%s}\]" $side $load $name]
+        }
+        dict set boundary $name $side [list $cell $cell_pin $load]
+    }
+}
+lappend lines {*}$driver_lines "    }" "" "    # Outside load of each input, which the driver sees beside the partition's own" {*}$input_load_lines
+lappend lines "" "    # Load of the top at each output pin" {*}$output_load_lines "} else {"
+set written [dict create]
 foreach kind {{Microengine inputs} {Microengine outputs} {Spine inputs} {Spine outputs}} {
     set command [expr {[string match *inputs $kind] ? "set_input_delay" : "set_output_delay"}]
     set block_lines {}
@@ -240,15 +465,37 @@ foreach kind {{Microengine inputs} {Microengine outputs} {Spine inputs} {Spine o
         if {[port_kind $name [dict get $sides direction]] ne $kind} {
             continue
         }
-        set most [expr {ceil([lindex [dict get $sides max] 0] * 10) / 10.0}]
-        set least [expr {floor([lindex [dict get $sides min] 0] * 10) / 10.0}]
-        lappend block_lines [format "%s {*}\$outside -max %.1f \[get_ports {%s}\]" $command $most $name]
-        lappend block_lines [format "%s {*}\$outside -min %.1f \[get_ports {%s}\]" $command $least $name]
+        set most [rounded [lindex [dict get $sides max] 0] max]
+        set least [rounded [lindex [dict get $sides min] 0] min]
+        dict set written $name [list $most $least]
+        lappend block_lines [format "    %s {*}\$outside -max %.1f \[get_ports {%s}\]" $command $most $name]
+        lappend block_lines [format "    %s {*}\$outside -min %.1f \[get_ports {%s}\]" $command $least $name]
     }
     if {[llength $block_lines]} {
-        lappend lines "" "# $kind" {*}$block_lines
+        lappend lines "" "    # $kind" {*}$block_lines
     }
 }
+
+# Bound each straight path by its own allowance, from the input delay and output delay just written
+set straight_lines {}
+foreach output [lsort -dictionary [dict keys $straight]] {
+    lassign [dict get $straight $output] figure instance corner allowance through slack input
+    set bound [rounded [expr {$figure + [lindex [dict get $written $input] 0] + [lindex [dict get $written $output] 0]}] min]
+    dict set straight $output [list $figure $instance $corner $allowance $through $slack $input $bound]
+    lappend straight_lines "    set_max_delay -ignore_clock_latency -from \[get_ports {$input}\] -to \[get_ports {$output}\] [format %.1f $bound]"
+}
+if {[llength $straight_lines]} {
+    lappend lines "" \
+        "    # Straight paths from an input to an output, each bounded as the one path of the top that it is" \
+        "    # Such a path never uses this partition's clock. Timed by the clock, it would take its input delay from the" \
+        "    # early arrival of the top's clock at this partition's clock pin and its output delay from the late one," \
+        "    # a spread that the top's path does not have. The bound is the top's time from the input of its driver to" \
+        "    # its requirement at the output pin, at the corner and partition where it is least, plus this file's input" \
+        "    # and output delays and the late arrival of the reference register, which the input delay starts from." \
+        "    # The top times the same path through this partition's view against the clock, and so does flat timing." \
+        {*}$straight_lines
+}
+lappend lines "}"
 set left [lsort [lmap name [dict keys $unmeasured] {expr {[dict exists $groups [regsub {\[\d+\]$} $name {}]] ? [continue] : $name}}]]
 if {[llength $left]} {
     lappend lines "" "# No path of the top in functional mode reaches these ports, so their first estimates stay:"
@@ -259,6 +506,32 @@ puts $output [join $lines "\n"]
 close $output
 file rename -force $budget_file.new $budget_file
 puts "Budgets: [llength [concat {*}[dict values $members]]] ports in [dict size $groups] groups written to $budget_file"
+
+# Write the sign-off entries of the same figures, in ns
+set lines [list "# Port entries of xfr_partition's sign-off, generated by scripts/partition_budgets.tcl" \
+    "# Rebuild them with make budgets together with constraints/xfr_partition_budgets.sdc, whose figures they repeat." \
+    "# Each entry is one port: its measured budget in functional mode, and the top's driver or load there."]
+foreach name [lsort -dictionary [dict keys $boundary]] {
+    set direction [dict get $budgets $name direction]
+    lassign [dict get $boundary $name max] cell cell_pin load_max
+    lassign [dict get $boundary $name min] cell_min cell_pin_min load_min
+    lappend lines "" "\[\[timing.port\]\]" "name = \[\"$name\"\]"
+    if {$direction eq "input"} {
+        lappend lines "driver = \"$cell\""
+    } else {
+        lappend lines "load_ff = [format %.2f $load_min]"
+    }
+    if {[dict exists $written $name]} {
+        lassign [dict get $written $name] most least
+        lappend lines "" "\[\[timing.port\]\]" "name = \[\"$name\"\]" "modes = \[\"func\"\]"
+        lappend lines [format "%s_ns = \[%.4f, %.4f\]" $direction [expr {$least / 1000.0}] [expr {$most / 1000.0}]]
+    }
+}
+set output [open $port_file.new w]
+puts $output [join $lines "\n"]
+close $output
+file rename -force $port_file.new $port_file
+puts "Budgets: sign-off entries of [dict size $boundary] ports written to $port_file"
 
 # Report each group with the path that sets it, and each partition's clock pin
 set report [open $reports/partition_budgets.txt w]
@@ -291,6 +564,22 @@ foreach group [lsort [dict keys $groups]] {
     }
     append line [format ", partition clock %.1f" $partition_clock]
     puts $report $line
+}
+puts $report ""
+puts $report "Straight paths, each as one path of the top (allowance from the top driver's input to the requirement at the output pin)"
+puts $report [format "%-18s %-18s %-14s %10s %10s %10s %10s" input output where allowance "top path" "top slack" bound]
+foreach output [lsort -dictionary [dict keys $straight]] {
+    lassign [dict get $straight $output] figure instance corner allowance through slack input bound
+    puts $report [format "%-18s %-18s %-14s %10.1f %10.1f %10.1f %10.1f" $input $output "[string range $instance end end] $corner" \
+        $allowance $through $slack $bound]
+}
+puts $report ""
+puts $report "Drivers and loads at the pins, setup side (driver, fF beyond the pin)"
+foreach name [lsort -dictionary [dict keys $boundary]] {
+    lassign [dict get $boundary $name max] cell cell_pin load
+    lassign [dict get $boundary $name min] cell_min cell_pin_min load_min
+    puts $report [format "%-28s %-22s %6.2f  hold: %-22s %6.2f" $name [expr {$cell eq "" ? "-" : $cell}] $load \
+        [expr {$cell_min eq "" ? "-" : $cell_min}] $load_min]
 }
 if {[llength $left]} {
     puts $report ""

@@ -38,7 +38,9 @@ proc port_arrival {corner side} {
 }
 
 # Measure where the partition's timing counts each port budget from
-# An input budget starts at the reference register's clock, and the port's driver adds its delay. An output
+# Only paths timed against the clock count, because a straight path's own bound starts from no clock.
+# An input budget starts at the reference register's clock, and the port's driver adds its delay, which is
+# recorded apart because the top's own driver takes its place in the budget. An output
 # budget ends at the reference register's clock less the uncertainty, plus the pessimism credit that the
 # tree gives the launching register. Both are kept relative to the clock port, as the timing view is.
 set output [open $results/reports/partition_reference.txt.new w]
@@ -53,24 +55,26 @@ foreach corner $corners {
                 continue
             }
             with_output_to_variable text {
-                report_checks -from $port -path_delay $side -scenes $corner -format full -digits 3
+                report_checks -from $port -path_delay $side -scenes $corner -path_group clk -format full -digits 3
             }
             set launch [lindex [report_values $text {clock network delay \(propagated\)} time] 0]
             set external [lindex [report_values $text {input external delay} delay] 0]
+            set external_time [lindex [report_values $text {input external delay} time] 0]
             set driven [lindex [regexp -inline -line "^\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+\[v^\]\\s+\\S+ \\(in\\)" $text] 2]
             if {$launch eq "" || $external eq "" || $driven eq ""} {
                 dict incr counts "$corner $side unmeasured"
                 continue
             }
             set term [expr {$driven - $external - $clock_port}]
-            puts $output [format "port %s input %s %s %.3f" $name $corner $side $term]
+            set driver_delay [expr {$driven - $external_time}]
+            puts $output [format "port %s input %s %s %.3f %.3f" $name $corner $side $term $driver_delay]
             dict incr counts "$corner $side input"
         }
         set clock_port [port_arrival $corner [expr {$side eq "max" ? "min" : "max"}]]
         foreach port [get_ports * -filter "direction == output"] {
             set name [get_full_name $port]
             with_output_to_variable text {
-                report_checks -from $registers -to $port -path_delay $side -scenes $corner -format full -digits 3
+                report_checks -from $registers -to $port -path_delay $side -scenes $corner -path_group clk -format full -digits 3
             }
             set external [lindex [report_values $text {output external delay} delay] 0]
             set required ""
@@ -83,6 +87,23 @@ foreach corner $corners {
             puts $output [format "port %s output %s %s %.3f" $name $corner $side $term]
             dict incr counts "$corner $side output"
         }
+    }
+}
+
+# List the paths from an input port straight to an output port
+# The top budgets each of them as one path, from its arrival at the input pin to its requirement at the output pin.
+set inputs {}
+foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] ne "clk"} {
+        lappend inputs $port
+    }
+}
+foreach port [get_ports * -filter "direction == output"] {
+    foreach path [find_timing_paths -from $inputs -to $port -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set start [get_full_name [get_property $path startpoint]]
+        puts $output [format "through %s %s" $start [get_full_name $port]]
+        dict incr counts "feed-through"
     }
 }
 

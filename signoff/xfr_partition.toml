@@ -1,4 +1,4 @@
-include = "signoff/xfr_partition.limits.toml"
+include = ["signoff/xfr_partition.limits.toml", "signoff/xfr_partition.ports.toml"]
 design = "designs/xfr_partition.json"
 
 [files]
@@ -25,12 +25,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
-# drivers and loads of the top's logic at every spine and microengine pin
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
 # every port in scan shift: 40% of the 10 ns tester cycle, as at the top
 [[timing.port]]
 name = ["*"]
@@ -38,36 +32,27 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# microengine ports: the top's 336 ps plus its port buffer and edge-strip wire
+# the clock port, whose driver stays out of the timing views
 [[timing.port]]
-name = ["me_*"]
-modes = ["func"]
-input_ns = [0.0, 0.356]
-output_ns = [0.0, 0.356]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
 
-# spine outputs into the top's sequencer and pull buffer registers
+# ports that no path of the top reaches in functional mode keep their first estimates;
+# every other port's driver or load and budget are in signoff/xfr_partition.ports.toml
 [[timing.port]]
-name = ["cmd_*", "pull_valid", "pull_tag*", "pull_data*", "scan_out*"]
+name = ["pull_tag*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.163]
 
-# spine inputs from the top's sequencer registers at the spine centre
 [[timing.port]]
-name = ["cmd_credit", "pull_request_*", "scan_in*", "scan_en"]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.198]
 
-# push and completion inputs from the push station in line with the partition
 [[timing.port]]
-name = ["push_*", "cmpl_*"]
+name = ["push_tag*"]
 modes = ["func"]
 input_ns = [0.0, 0.135]
-
-# core reset from the top's synchronizer at the west end
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.275]
 
 # push tag, read only by an assertion
 [[allow]]

@@ -5,6 +5,12 @@ PARTITION_ROUTED_VIEWS := $(PARTITION)/views
 
 .PHONY: cts-partition route-partition gds-partition views-partition picture-routed-partition
 
+# Every stage that reads the partition's constraints reads its measured budgets too
+# The budgets are named by their full path, because make budgets writes the same file from the routed top,
+# which is built from this partition. Each round of budgets is started by hand, so make sees no loop.
+$(addprefix $(PARTITION)/stamps/,synth floorplan place cts route views) \
+		$(addprefix $(PARTITION)/xfr_partition_,SS.lib TT.lib FF.lib): $(CURDIR)/constraints/xfr_partition_budgets.sdc
+
 # Clock tree and timing repair
 
 $(PARTITION)/stamps/cts: $(PARTITION)/placed.odb flow/partition/cts.tcl flow/partition/corners.tcl \
