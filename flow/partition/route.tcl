@@ -96,7 +96,13 @@ proc slack_summary {corner side} {
     with_output_to_variable failing_text {
         report_checks -path_delay $side -scene $corner -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 0
     }
-    set worst [lindex [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $worst_text] 1]
+    # Take the least over the path groups, since a bounded straight path reports in a group of its own
+    set worst ""
+    foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $worst_text] {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
     set total 0.0
     set count 0
     foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \(VIOLATED\)$} $failing_text] {
