@@ -476,6 +476,22 @@ foreach kind {{Microengine inputs} {Microengine outputs} {Spine inputs} {Spine o
     }
 }
 
+# Take a least delay above 0 as 0 in layout
+# The layout repairs hold in one session for both modes, and scan shift keeps a least delay of 0 at every port.
+set layout_lines {}
+foreach {command kind} {set_input_delay inputs set_output_delay outputs} {
+    set above [lsort -dictionary [dict keys [dict filter $written script {name figures} {
+        expr {[lindex $figures 1] > 0 && [string match *$kind [port_kind $name [dict get $budgets $name direction]]]}
+    }]]]
+    for {set index 0} {$index < [llength $above]} {incr index 6} {
+        lappend layout_lines [format "        %s {*}\$outside -min 0 \[get_ports {%s}\]" $command [join [lrange $above $index [expr {$index + 5}]]]]
+    }
+}
+if {[llength $layout_lines]} {
+    lappend lines "" "    # Layout repairs hold for scan shift too, whose least delay is 0 at every port" \
+        "    if {\[info exists ::scan_enable_free\] && \$::scan_enable_free} {" {*}$layout_lines "    }"
+}
+
 # Bound each straight path by its own allowance, from the input delay and output delay just written
 set straight_lines {}
 foreach output [lsort -dictionary [dict keys $straight]] {
