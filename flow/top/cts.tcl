@@ -150,6 +150,36 @@ foreach inst $clock_instances {
     [output_net $inst] setDoNotTouch 1
 }
 
+# Move each clock gate to the middle of the flops that it gates
+# Placement leaves a gate at the end of its flops' column nearest its enable logic, up to 80 um from
+# the far flops. After routing, that gated net took 22 ps of wire and an 82 ps slew into its buffers,
+# and its flops arrived 45 ps after the mean.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    if {!$loads} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round(($sum_x / $loads) * $dbu - [$master getWidth] / 2)}] \
+        [expr {round(($sum_y / $loads) * $dbu - [$master getHeight] / 2)}]
+    incr moved_gates
+}
+detailed_placement
+check_placement
+puts "Clock tree: $moved_gates clock gates moved to the middle of their flops"
+
 # Build the register trees of clk and hclk
 # The tree builder starts below the held trunk, at the register root, and balances the flops behind
 # clock gates against the rest. Given the root's net and the gated nets as its only nets, it left
@@ -235,12 +265,14 @@ while {1} {
 # request register to the banks loses. The nets within 200 um whose driver, with about 40 ps for the
 # buffer and 0.2 ps for each micron of wire, comes closest to the target are tried in turn, and each
 # trial is timed. The banks at the ends of the spine lie up to 90 um beyond the last leaves of the
-# tree, so a reach of 100 um left the outer pairs 15 to 44 ps behind the target.
+# tree, so a reach of 100 um left the outer pairs 15 to 44 ps behind the target. The estimate that
+# ranks the nets misses by up to 25 ps, and the best of eight trials left pairs 17 ps early and 27 ps
+# late, so sixteen are tried, and a pair still early by more than half a stage gets a pad buffer.
 set bank_lead 40.0
 set bank_reach 200.0
 set bank_stage 40.0
 set bank_wire 0.2
-set bank_trials 8
+set bank_trials 16
 set bank_target [expr {[mean_slow_arrival $flop_sample] - $bank_lead}]
 set tree_drivers {}
 foreach inst [$block getInsts] {
@@ -301,6 +333,14 @@ foreach entry $bank_buffers {
     $input connect [output_net [lindex $best 0]]
     $bank_buffer setDoNotTouch 1
     [output_net $bank_buffer] setDoNotTouch 1
+
+    # Pad a pair that still runs more than half a stage early
+    if {[slow_arrival $bank_pin] < $bank_target - $bank_stage / 4} {
+        add_pad clock_bank_pad $bank_buffer
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "Clock tree: one pad stage added ahead of %s" [$bank_buffer getName]]
+    }
 }
 estimate_parasitics -placement
 foreach iterm $bank_pins_by_x {
