@@ -213,17 +213,136 @@ foreach kind {flops gated_flops} {
 set partition_pin_names [dict get $sinks partition_pins]
 
 # Insert a held buffer beside a clock cell, ahead of its input
-proc add_pad {name inst} {
-    set input_net [[$inst findITerm A] getNet]
+proc add_pad {name inst {input A}} {
+    set input_net [[$inst findITerm $input] getNet]
     set held [$inst isDoNotTouch]
+    set net_held [$input_net isDoNotTouch]
     $input_net setDoNotTouch 0
     $inst setDoNotTouch 0
-    set pad [add_clock_buffer $name [box_centre [$inst getBBox]] -load_pins [get_pins "[$inst getName]/A"]]
-    $input_net setDoNotTouch 1
+    set pad [add_clock_buffer $name [box_centre [$inst getBBox]] -load_pins [get_pins "[$inst getName]/$input"]]
+    $input_net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     $pad setDoNotTouch 1
     [output_net $pad] setDoNotTouch 1
 }
+
+# Balance the flops behind each clock gate against the ungated flops
+# The tree builder balances gated branches coarsely: on one placement the flops behind the pull-slot
+# and request gates came 40 to 58 ps after the ungated flops, for 111 ps of spread. A gate whose
+# flops run more than 12 ps late takes its clock from the tree net, within 80 um, that brings them
+# nearest the ungated flops' mean, each of the six best by estimate being timed. A gate whose flops
+# run more than 12 ps early gets a pad buffer ahead of its clock pin.
+proc gated_flop_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [output_net $inst]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+proc sample_pins {pins count} {
+    set step [expr {max(1, [llength $pins] / $count)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [lindex $pins $index]
+    }
+    return $sample
+}
+# Move a pin to another net, through the tree builder's hold on its nets
+proc move_pin {iterm net} {
+    set old [$iterm getNet]
+    set old_held [$old isDoNotTouch]
+    set held [$net isDoNotTouch]
+    $old setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $old setDoNotTouch $old_held
+    $net setDoNotTouch $held
+}
+set gate_tolerance 12.0
+set gate_reach 80.0
+set gate_trials 6
+set ungated_sample [sample_pins [lmap pin [dict get $sinks flops] {
+    expr {[lindex [clock_arrival $pin SS] 0] eq "clk" ? $pin : [continue]}
+}] 64]
+set gate_target [mean_slow_arrival $ungated_sample]
+set gate_sources {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [behind_gate [$inst findITerm A]]} continue
+    set arrival [clock_arrival "[$inst getName]/Y" SS]
+    if {[lindex $arrival 0] eq "clk"} {
+        lappend gate_sources [list $inst [box_centre [$inst getBBox]] [lindex $arrival 1]]
+    }
+}
+set moved 0
+set padded 0
+set left_nets {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin "[$gate getName]/CLK"
+    if {[lindex [clock_arrival $clock_pin SS] 0] ne "clk"} continue
+    set sample [sample_pins [gated_flop_pins $gate] 8]
+    if {![llength $sample]} continue
+    set excess [expr {[mean_slow_arrival $sample] - $gate_target}]
+    if {$excess < -$gate_tolerance} {
+        add_pad clock_gate_pad $gate CLK
+        incr padded
+        continue
+    }
+    if {$excess <= $gate_tolerance} continue
+    set wanted [expr {[slow_arrival $clock_pin] - $excess}]
+    lassign [box_centre [$gate getBBox]] gate_x gate_y
+    set ranked {}
+    foreach source $gate_sources {
+        lassign $source inst location arrival
+        set distance [expr {abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y)}]
+        if {$distance <= $gate_reach} {
+            lappend ranked [list [expr {abs($arrival + 0.2 * $distance - $wanted)}] $inst]
+        }
+    }
+    set clock_input [$gate findITerm CLK]
+    set original [$clock_input getNet]
+    set best [list $original [expr {abs($excess)}]]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$gate_trials - 1}]] {
+        move_pin $clock_input [output_net [lindex $entry 1]]
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_slow_arrival $sample] - $gate_target)}]
+        if {$miss < [lindex $best 1]} {
+            set best [list [$clock_input getNet] $miss]
+        }
+    }
+    move_pin $clock_input [lindex $best 0]
+    if {[lindex $best 0] ne $original} {
+        incr moved
+        lappend left_nets $original
+    }
+}
+
+# Remove the buffers that fed only a moved gate
+foreach net [lsort -unique $left_nets] {
+    if {[llength [$net getITerms]] == 1} {
+        set orphan [[lindex [$net getITerms] 0] getInst]
+        if {[string match clkbuf* [$orphan getName]]} {
+            odb::dbInst_destroy $orphan
+            odb::dbNet_destroy $net
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Clock tree: %d clock gates moved to earlier tree nets and %d padded, against the ungated flops' %.1f ps" \
+    $moved $padded $gate_target]
 
 # Balance the top's flops against the partition flops at the slow corner
 # The top's flops should be clocked L after the partition pins. The side that runs early gets one
