@@ -273,3 +273,43 @@ out the tap cells.
      - \-
      - \-
      - `top floorplan ends <2026-12-20-top-floorplan-ends.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - routing, measured budgets
+     - +28.8
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 4,774
+     - `partition budgets <2026-12-21-partition-budgets.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - sign-off, measured budgets, failed in hold (shift), stopped
+     - \-
+     - 0
+     - -17.3 (FF, shift)
+     - 0
+     - 0
+     - \-
+     - `partition budgets <2026-12-21-partition-budgets.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - routing, shift hold repaired in layout
+     - +33.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 4,791
+     - `partition budgets <2026-12-21-partition-budgets.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - sign-off, measured budgets, failed only in record
+     - +53.1
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 4,744
+     - `partition budgets <2026-12-21-partition-budgets.rst>`_
