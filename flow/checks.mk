@@ -1,7 +1,7 @@
 # Checks of the targets that sign-off does not measure
 
 CHECKS := $(BUILD)/checks
-CHECK_TARGETS := check-cells-partition check-cells-top scan-sim-partition scan-sim-top reset-sim
+CHECK_TARGETS := check-cells-partition check-cells-top scan-sim-partition scan-sim-top reset-sim ir-spread
 
 # Take the routed netlist of a level where it is not older than the placed one
 newest_netlist = $(shell if [ -e $(1)/final.v ] && [ ! $(1)/placed.v -nt $(1)/final.v ]; then echo $(1)/final.v; else echo $(1)/placed.v; fi)
@@ -27,6 +27,17 @@ scan-sim-top:
 
 reset-sim:
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_sim.py --folder $(CHECKS)/reset
+
+# Top static drop with each partition's current spread over its supply pins, beside sign-off's own
+IR_SPREAD ?= $(CHECKS)/ir_spread
+IR_SPREAD_TOP ?= $(TOP)/final.odb
+IR_SPREAD_PARTITION ?= $(PARTITION)/final.odb
+IR_SPREAD_BUMPS ?= signoff/tanana_xfr.bumps.toml
+IR_SPREAD_PARTITION_REPORT ?= $(BUILD)/signoff/xfr_partition/report.json
+
+ir-spread:
+	LAYOUT="$(LAYOUT)" python3 scripts/ir_spread.py --top $(IR_SPREAD_TOP) --partition $(IR_SPREAD_PARTITION) \
+		--bumps $(IR_SPREAD_BUMPS) --partition-report $(IR_SPREAD_PARTITION_REPORT) --folder $(IR_SPREAD)
 
 # Run every check, one after another, and fail at the end if any failed
 checks:
