@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import shlex
@@ -54,6 +55,18 @@ def read_partition_power(path):
     if not isinstance(power, (int, float)) or power <= 0:
         raise CannotRun(f"partition report {path} gives power_mw {power!r}")
     return float(power)
+
+
+def stale_layouts(path):
+    """Name the layout files that the partition report was made on and that have changed since."""
+    inputs = json.loads(path.read_text()).get("inputs", {})
+    stale = []
+    for name, digest in inputs.items() if isinstance(inputs, dict) else ():
+        layout = ROOT / name
+        if name.endswith((".gds", ".def")) and layout.is_file():
+            if hashlib.sha256(layout.read_bytes()).hexdigest() != digest:
+                stale.append(name)
+    return stale
 
 
 def run_layout(layout, script, log, environment):
@@ -114,6 +127,9 @@ def main():
                     file.write(f"{net} {layer} {x} {y}\n")
         print(f"IR spread: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points from {arguments.bumps}")
         print(f"IR spread: {partition_mw:.2f} mW a partition from {arguments.partition_report}")
+        # A report of an older partition layout still gives a power, so it is only noted.
+        for name in stale_layouts(arguments.partition_report):
+            print(f"IR spread: note: the partition report was made on another {name}")
 
         # Read the window macros, then solve both cases
         environment = {
@@ -182,7 +198,7 @@ def main():
                 west = max(d for x, d in entry["ends"] if x < middle_x) * 1000
                 east = max(d for x, d in entry["ends"] if x >= middle_x) * 1000
                 lines.append(f"         {partition}: west end {west:5.2f} mV, middle {max(entry['point']) * 1000:5.2f} mV, "
-                             f"east end {east:5.2f} mV, worst fed tap {max(entry['taps']) * 1000:5.2f} mV")
+                             f"east end {east:5.2f} mV, worst fed tap {max(entry['taps'], default=0.0) * 1000:5.2f} mV")
         lines.append("")
     lines.append(f"Run time {time.monotonic() - started:.0f} s")
     (folder / "report.txt").write_text("\n".join(lines) + "\n")
