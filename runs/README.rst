@@ -313,3 +313,13 @@ out the tap cells.
      - 0
      - 49,637
      - `top cuts <2026-12-21-top-cuts.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - own static drop check on the routed top, point model 1.84% VDD and 1.95% VSS, spread model 0.77% and 0.84%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top IR spread <2026-12-21-top-ir-spread.rst>`_
