@@ -5,8 +5,9 @@ The plan was reviewed before any design work, against the requirements alone.
 Each finding was shown with a concrete case, and the plan
 was changed as its fix says. The rows R2-1 to R2-5 come from a second review of the changed plan,
 rows starting with L from the layout runs, the rows R3-1 to R3-5 from a third review, of the
-floorplan that moved the banks to the ends of the spine, and rows starting with FP from a review
-of what the first full pass had landed. A serious finding breaks the
+floorplan that moved the banks to the ends of the spine, rows starting with FP from a review
+of what the first full pass had landed, and rows P-1 to P-14 from a review of the top's changed
+power plan against the requirements and the plan alone. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -352,8 +353,137 @@ been run and passed, with the record named.
      - Bench case ``ahb_reset``: ``ahb_hready`` from a model of the
        interconnect's multiplexer with a default slave, ``ahb_hreadyout``
        checked in reset, and a read and a write in the first cycle after
-       ``hresetn`` rises, over the synchronizer's phases.
-     - planned, pending its bench run
+       ``hresetn`` rises, over the synchronizer's phases. It failed on the
+       RTL before the fix (write lost, read of stale data, ``ahb_hreadyout``
+       low in reset).
+     - run (``tb/run.sh --start all``: 33 of 33 runs pass)
+
+   * - P-1
+     - The top's drop of 1.7% VDD and 1.5% VSS comes from an analysis that
+       feeds each partition's 59.4 mA into the middle of its M6 supply
+       straps, and the top's grid is densest exactly there. A real partition
+       draws its current along its whole 182 um width, with its window
+       macros near both ends, where the top has M7 straps at 5.4 um and bumps
+       37.5 to 62.5 um away.
+     - serious
+     - The project's own drop check (``make ir-spread``) solves the same grid
+       twice, once with the current at the strap middles and once spread
+       along the M6 pins, with each window macro's share over its own span.
+     - Own check on the routed top (runs/2026-12-21-top-ir-spread): point
+       model 1.84% VDD and 1.95% VSS, spread model 0.77% and 0.84%, worst at
+       the partitions' outer ends.
+     - run (estimate beside sign-off)
+   * - P-2
+     - The partition's own 0.42% assumes its M6 pins fed along their whole
+       length, and the top's figure takes the partition as a load at one
+       line, so the drop along the M6 pins between the top's M7 crossings is
+       in neither.
+     - moderate
+     - The spread model of the own check keeps the M6 pins as metal and feeds
+       the current into them along their length, so it counts that drop.
+     - As P-1. The spread model's worst 0.84% and the partition's 0.42% sum to
+       1.26%, within 3%.
+     - run (estimate)
+   * - P-3
+     - The drop is taken at the workload's activity, one header every 32
+       cycles a partition, while one partition may serve one every 16
+       cycles. The corner of the power figure and how the timing voltage
+       allows for the drop were not stated.
+     - moderate
+     - The integration notes state the power at the typical corner and that
+       the slow corner's 0.63 V leaves 10% below the nominal 0.7 V, of which
+       the block takes 3%. A run at one partition's full rate was not made.
+     - A drop run with one partition at its full rate.
+     - open
+   * - P-4
+     - The plan gave no figures for the top's M5, M6 and M7 straps below the
+       mesh, for the straps over the banks or for the pair over each strip.
+     - moderate
+     - The plan gives them: M5 0.12 um at 2.7 um, M6 0.288 um at 5.4 um, M7
+       0.544 um at 10.8 um over the spine, and strip pairs of 0.424 um
+       (south) and 0.212 um (north).
+     - The drop at each bank's supply pins is not reported separately.
+     - fixed, bank figure open
+   * - P-5
+     - Eight M8 pairs over a partition take 42.2 um against its 41.58 um, so
+       the strip's own pair might not fit.
+     - moderate
+     - The strip pairs exist in the layout at the widths above, and the
+       floorplan stage stops if either rail's pair over a strip is missing.
+     - Sign-off's grid, routing and drc on the routed top.
+     - run
+   * - P-6
+     - The eight M7 straps over a partition stand 0.072 um apart, and a
+       wide-metal spacing rule on M7 would break them.
+     - moderate
+     - None needed if the deck passes.
+     - Sign-off's drc, which samples 145 of the die's 722 windows a run.
+     - run (sampled)
+   * - P-7
+     - A pad 12.5 um from a partition's centre has its edge on a strap's
+       centre line, so "every strap whose centre lies under it" is
+       ambiguous, and north and south centre bumps land on different numbers
+       of straps.
+     - moderate
+     - The integration notes make the feed points that
+       ``signoff/tanana_xfr.bumps.toml`` lists for each bump the requirement,
+       so the strap count of each bump is defined by that file.
+     - none needed
+     - fixed
+   * - P-8
+     - The integration notes left out the supply the chip must hold, the
+       current per rail and bump, the pad's shape and the placement rule, and
+       they put the supply pins on M9 where the hand-off table says M8 and
+       M9.
+     - moderate
+     - The notes give 0.651 V at every bump, 369 mA a rail and 14.2 mA a
+       bump, square 16 um pads over the listed feed points, and the
+       orientations. The LEF's supply pin layers are left to the hand-off
+       review.
+     - The hand-off LEF's supply pins.
+     - fixed, LEF open
+   * - P-9
+     - Mirrored about the x axis the bump map lands every bump on the other
+       rail, and the outer pads reach the block's edges.
+     - moderate
+     - The notes allow R0 and MY only, MY with its own mirrored map, and keep
+       other instances' bumps 9 um beyond the north and south edges.
+     - none needed
+     - fixed
+   * - P-10
+     - The spine's power density of 1.38 W/mm2 used the old spine height.
+     - minor
+     - It is 1.32 W/mm2 on the 98.28 um spine.
+     - none needed
+     - fixed
+   * - P-11
+     - The channel of 7.182 um and east margin of 0.270 um no longer hold.
+     - minor
+     - The plan gives 7.236 um and 0.216 um, as the floorplan stage reports.
+     - none needed
+     - fixed
+   * - P-12
+     - The two halves' M9 grids might put two straps of one net 0.27 um apart
+       at the die's centre.
+     - minor
+     - None needed: the generator leaves a 4.27 um gap between the west
+       half's last VDD strap (184.517 to 186.517 um) and the east half's
+       first (190.787 um), with no strap merged.
+     - The routed top's M9 shapes.
+     - checked
+   * - P-13
+     - The bump rails do not alternate every 25 um at the centre column.
+     - minor
+     - The plan gives the 32 um step there.
+     - none needed
+     - fixed
+   * - P-14
+     - Electromigration cannot be judged from the plan.
+     - minor
+     - None. The kit's technology LEF has no current limits, so no check
+       judges current density.
+     - none
+     - open
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3
