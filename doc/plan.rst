@@ -666,9 +666,15 @@ partition pins, so both levels share one mean arrival.
      - 100 ps
      -
 
-The bank clock pins may lead the top's flops by about 50 ps. That eases the
-banks' 50 ps input hold and gives the bank read path to the push station
-50 ps more, at the cost of 50 ps on the request register to bank path.
+The clock tree aims the bank clock pins 40 ps ahead of the mean of the top's
+flops, and a pair may lead by up to 60 ps. The lead eases the banks' 50 ps
+input hold and gives the bank read path to the push station that much more
+time, at the cost of the request register to bank path. With the tree
+searching the register tree's nets near each bank pair, the routed top
+measures leads of 4 to 58 ps at SS (runs/2026-12-21-closure). There the
+request register to bank path keeps 127 ps of setup slack in flat timing,
+twice the largest lead, and the bank read to the push stations, which a
+smaller lead would cost, keeps 33 ps.
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
 register block. ``hresetn`` reaches the register block through its reset
 synchronizer, and the few AHB-Lite port registers also take it directly as a
