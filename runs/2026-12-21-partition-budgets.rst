@@ -266,10 +266,61 @@ of the time at SS.
 Convergence
 -----------
 
-Not yet run. The top is to be re-timed with its ECO stage on these views in
-the main line, and the budgets measured again from it. This section will then
-give how far each budget moved between the last two rounds, and flat timing in
-``func`` and ``shift`` at SS and FF.
+The budgets above are round 1, measured on the top of commit 2dfd11d. The
+partition's spine pins then moved to the hub's side of its edge
+(runs/2026-12-21-top-cuts), so round 2 was measured on the routed top with
+the moved pins, the new grid and the AHB-Lite change, and each later round
+rebuilt the partition on the last round, re-timed the top with its ECO stage
+on the new views and measured again. ``scripts/budget_shift.py`` compares
+two rounds, figure by figure.
+
+.. list-table:: Moves between rounds, ps (loads in fF)
+   :header-rows: 1
+
+   * - Figure
+     - Count
+     - Round 2 to 3, mean and largest
+     - Round 3 to 4, mean and largest
+   * - Input, largest
+     - 317
+     - +12.3, +99.7
+     - -4.6, +110.0
+   * - Input, least
+     - 317
+     - +1.2, -52.4
+     - +3.5, +56.7
+   * - Output, largest
+     - 264
+     - -5.3, +109.9
+     - +27.6, +136.3
+   * - Output, least
+     - 264
+     - -6.5, -49.9
+     - -6.0, -38.1
+   * - Reset bounds
+     - 2
+     - +25.7, +30.4
+     - -13.6, -17.6
+   * - Input loads
+     - 322
+     - +0.3, +15.1
+     - -0.2, -15.1
+
+The means settle within 28 ps, but single ports still move by up to 136 ps
+between rounds, so the budgets have not converged port by port. A budget is
+the time that the top takes on that path, and the top's repair stops once a
+path meets its own constraint, so a path with slack in the top lengthens or
+shortens with each new placement of the top. The largest moves are on
+``pull_data`` and ``cmd_`` outputs, whose paths in the top end at the pull
+buffers and sequencer registers at the spine's centre with slack to spare.
+
+Round 3 is committed, and the partition is built and signed off on it. Timed
+against round 4 without a rebuild, in a sign-off run of ``slack`` alone, the
+same partition keeps +41.9 ps of setup and meets hold in ``func`` at both
+corners, and misses hold in ``shift`` at FF by 4.4 ps on three ``push_data``
+inputs, whose round-4 driver is stronger. Flat timing of both routed levels
+passes in ``func`` and ``shift`` at SS and FF (runs/2026-12-21-closure), which
+is what the budgets stand for.
 
 Sign-off
 --------
@@ -296,11 +347,7 @@ here. The ``goals`` check passed with ``die_area_um2`` at 7,569 against 7,600,
 What was not run
 ----------------
 
-The top was not re-timed on the new views, the budgets were not measured a
-second time, and flat timing was not run, so the convergence above is open.
-No sign-off run was made with ``--record``, so ``runs/signoff.csv`` keeps the
-last layout's figures. Measured again with the new views against the top as it
-stands, without its ECO stage, the largest budgets moved by 7.8 ps on average
-(-17.3 to +18.3 ps at single pins), the least budgets by 4.8 ps and the two
-bounds by 1.3 ps at most. That is a preview with the partition's smaller L,
-not a round.
+The sign-off figures above are those of the round-1 build. The whole
+``--record`` run of the round-3 build is in runs/2026-12-21-closure. Budgets
+that move by less between rounds would need the top to hold each measured
+path at its budget, which the flow does not do.
