@@ -273,7 +273,7 @@ def trace_chains(design, macros, chain_ports, settings, failures):
 
     def is_repeater(instance):
         master = design["components"][instance]["master"]
-        return re.match(r"(BUF|INV|HB)", master) is not None
+        return re.match(r"(BUF|INV|HB|CKINV)", master) is not None
 
     def clock_source(instance):
         net = pin_net.get((instance, "CLK"))
