@@ -60,7 +60,7 @@ $(PARTITION_ROUTED_VIEWS)/xfr_partition.lef $(addprefix $(PARTITION_ROUTED_VIEWS
 
 $(PARTITION)/reports/final.png: $(PARTITION)/final.def flow/partition/picture.tcl
 	@echo "picture of the routed xfr_partition"
-	RESULTS=$(PARTITION)/ STAGE=final $(PICTURE) flow/partition/picture.tcl > $(PARTITION)/logs/picture_final.log 2>&1
+	STAGE=final PICTURE_WIDTH=900 RESULTS=$(PARTITION)/ $(PICTURE) flow/partition/picture.tcl > $(PARTITION)/logs/picture_final.log 2>&1
 	@test -s $@
 
 cts-partition: $(PARTITION)/cts.odb
