@@ -369,8 +369,8 @@ been run and passed, with the record named.
      - The project's own drop check (``make ir-spread``) solves the same grid
        twice, once with the current at the strap middles and once spread
        along the M6 pins, with each window macro's share over its own span.
-     - Own check on the routed top (runs/2026-12-21-top-ir-spread): point
-       model 1.84% VDD and 1.95% VSS, spread model 0.77% and 0.84%, worst at
+     - Own check on the closing layout (runs/2026-12-21-closure): point
+       model 1.83% VDD and 1.94% VSS, spread model 0.76% and 0.84%, worst at
        the partitions' outer ends.
      - run (estimate beside sign-off)
    * - P-2
