@@ -363,3 +363,33 @@ out the tap cells.
      - \-
      - \-
      - `top IR spread <2026-12-21-top-ir-spread.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - sign-off, budgets round 3, spine pins toward the hub, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 3,576
+     - `closing build <2026-12-21-closure.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - sign-off, clock gates balanced, new grid, AHB-Lite reset change, SIGNOFF PASS
+     - +16.2
+     - 0
+     - +7.6
+     - 0 tracks
+     - 0
+     - 8,066
+     - `closing build <2026-12-21-closure.rst>`_
+   * - 2026-12-21
+     - flat, both levels
+     - both levels routed and extracted, func and shift at SS and FF
+     - +17.3
+     - 0
+     - +8.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `closing build <2026-12-21-closure.rst>`_

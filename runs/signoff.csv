@@ -1,30 +1,31 @@
 name,figure,value
 tanana_xfr,bench_packet_interval_cycles,8
 tanana_xfr,bench_read_latency_cycles,13
-tanana_xfr,cell_area_um2,7917.73
+tanana_xfr,cell_area_um2,8065.9
 tanana_xfr,core_area_um2,69013.6
 tanana_xfr,die_area_um2,69013.6
-tanana_xfr,excepted_endpoints,1293
+tanana_xfr,excepted_endpoints,1353
 tanana_xfr,exceptions,8
-tanana_xfr,hold_slack_ns,0.00926
+tanana_xfr,hold_slack_ns,0.007646
 tanana_xfr,max_delays_ns,16.26
 tanana_xfr,period_ns,0.84
-tanana_xfr,power_mw,258.516
-tanana_xfr,setup_slack_ns,0.002655
-tanana_xfr,synth_cells,26362
-tanana_xfr,timed_endpoints,43837
-tanana_xfr,wire_length_um,983596
+tanana_xfr,power_mw,257.979
+tanana_xfr,setup_slack_ns,0.016203
+tanana_xfr,synth_cells,26490
+tanana_xfr,timed_endpoints,43841
+tanana_xfr,wire_length_um,932922
 xfr_partition,bench_packet_interval_cycles,8
 xfr_partition,bench_read_latency_cycles,13
-xfr_partition,cell_area_um2,3655.45
+xfr_partition,cell_area_um2,3576.36
 xfr_partition,core_area_um2,7346.13
 xfr_partition,die_area_um2,7568.97
-xfr_partition,excepted_endpoints,0
-xfr_partition,exceptions,1
-xfr_partition,hold_slack_ns,0.010371
+xfr_partition,excepted_endpoints,2
+xfr_partition,exceptions,3
+xfr_partition,hold_slack_ns,0.008286
+xfr_partition,max_delays_ns,2.0206
 xfr_partition,period_ns,0.84
-xfr_partition,power_mw,41.6077
-xfr_partition,setup_slack_ns,0.035358
-xfr_partition,synth_cells,20599
+xfr_partition,power_mw,41.5016
+xfr_partition,setup_slack_ns,0.032573
+xfr_partition,synth_cells,19650
 xfr_partition,timed_endpoints,21830
-xfr_partition,wire_length_um,168283
+xfr_partition,wire_length_um,165953
