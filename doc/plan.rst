@@ -786,7 +786,7 @@ top's. The figures below are first estimates from the planned distances, with
 100 ps of clock-to-output for a top register, 25 ps of setup, 40 ps for the
 top's capture multiplexer and 0.7 ps per um of buffered wire at the slow
 corner. The measured budgets, built from the measured L and the top's arrival
-at each partition pin, follow after the clock trees and replace them.
+at each partition pin, replace them once the top is routed.
 
 .. list-table::
    :header-rows: 1
@@ -834,20 +834,28 @@ the boundary is checked in the flat timing of both levels at the fast corner,
 and the measured budgets set the min figures too.
 
 The measured budgets are written to ``constraints/xfr_partition_budgets.sdc``
-by ``make budgets``. They are not yet read by the partition's constraints,
-because the signed-off partition was built to the first estimates and misses
-the measured budgets by 24.4 ps on the path from ``rst_n`` to
-``me_cmd_ready``, which takes an input and an output budget with a clock
-derate each. Once read, they replace the estimates port by port. A budget is the
+by ``make budgets``, and the partition's ``func`` constraints read them in
+place of the estimates. The same run writes, at each partition input, the
+top's driving cell and the load of the top's net beyond the pin, and at each
+output the top's load, in place of a ``BUFx4`` and 10 fF, together with the
+partition's sign-off port entries in ``signoff/xfr_partition.ports.toml``. The
+paths from ``rst_n`` to ``me_cmd_ready`` and ``me_access_ready`` run through
+the partition in one cycle of the top, so each is bounded as one path, from
+the top's driver at ``rst_n`` to the top's requirement at the output, rather
+than by the sum of an input and an output budget. The layout takes every least
+delay above 0 as 0, so that hold is repaired for scan shift too, while
+sign-off reads the measured figures. A budget is the
 time of the top's event at the partition pin, taken in the partition's own
 frame. The top's clock arrival at the partition's clock pin on that path is
 taken off, and so is what the partition's timing adds from its own side: the
 arrival at its reference register, which ``at_mean_arrival`` picks, with the
 port driver's delay for an input and the clock pessimism credit for an output.
 The partition timed alone then sees every boundary path as the top sees it,
-derates on the top's clock paths included, except for the difference between
-its own port drivers and loads and the top's real ones. Each port gets the worst figure of the
-four partitions and of both corners. A microengine budget
+derates on the top's clock paths included. Each port gets the worst figure of
+the four partitions and of both corners. Between rounds the means of the
+budgets move by up to 28 ps and single ports by up to 136 ps, because the
+top's repair stops once a path meets its own constraint
+(runs/2026-12-21-partition-budgets). A microengine budget
 never falls below the top's 336 ps with its port buffer and wire, and its min
 never rises above the top's 0 ps with them, because the specification locks
 those figures at the top's ports. Ports that no path of the top reaches in

@@ -131,9 +131,8 @@ eco-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
 # Partition port budgets from both levels' clock trees
-# The partition's reference terms come from its routed database, the rest from the routed top. The budgets
-# file is kept in constraints/ beside the partition's own constraints, which do not read it yet: the
-# partition was closed against its first estimates.
+# The partition's reference terms come from its routed database, the rest from the routed top. The
+# partition's constraints read the budgets file, so each round is started by hand.
 
 PARTITION_BUDGETS := constraints/xfr_partition_budgets.sdc
 
