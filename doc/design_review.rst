@@ -438,10 +438,11 @@ been run and passed, with the record named.
      - moderate
      - The notes give 0.651 V at every bump, 369 mA a rail and 14.2 mA a
        bump, square 16 um pads over the listed feed points, and the
-       orientations. The LEF's supply pin layers are left to the hand-off
-       review.
-     - The hand-off LEF's supply pins.
-     - fixed, LEF open
+       orientations. The hand-off LEF keeps its supply pins to the M9 straps,
+       and the 40 nm rail and strap ends at the die edge on M1, M2, M6 and M8,
+       which the abstract made pins too, are left to its obstructions.
+     - The hand-off LEF's supply pins (``make handoff``).
+     - fixed
    * - P-9
      - Mirrored about the x axis the bump map lands every bump on the other
        rail, and the outer pads reach the block's edges.

@@ -208,7 +208,7 @@ commit. None of them is committed.
      - merged layout of the top with its four partitions
    * - LEF
      - abstract of ``tanana_xfr``, 371.52 x 185.76 um, with its pins,
-       obstructions over the whole die and supply pins on M8 and M9
+       obstructions over the whole die and supply pins on the M9 straps only
    * - Liberty
      - timing model of ``tanana_xfr`` for ``func``, one file for each corner
        (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own

@@ -2,6 +2,7 @@
 
 set corner $::env(CORNER)
 source flow/libraries.tcl
+source flow/top/settings.tcl
 set results $::env(RESULTS)
 
 # Read the partition's view of this corner
@@ -29,4 +30,36 @@ file mkdir $views
 write_timing_model -library_name tanana_xfr_$corner $views/tanana_xfr_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/tanana_xfr.lef
+
+    # Keep the supply pins to the bump layer
+    # The abstract also makes a pin of every rail and strap end that touches the die edge, 40 nm
+    # slivers on M1, M2, M6 and M8 that the chip must not connect to. The obstructions cover them.
+    set supply_layer [lindex $top_supply_layers end]
+    set channel [open $views/tanana_xfr.lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set supply_pin 0
+    set layer ""
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+            set supply_pin 1
+        } elseif {$supply_pin && [regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+            set supply_pin 0
+        }
+        if {$supply_pin && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            if {$layer ne $supply_layer} {
+                continue
+            }
+        } elseif {$supply_pin && [regexp {^\s*RECT } $line] && $layer ne $supply_layer} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set channel [open $views/tanana_xfr.lef w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "Views: $dropped supply pin shapes off $supply_layer left to the obstructions"
 }

@@ -85,9 +85,9 @@ Open:
   the partition at FF, within the 10 ps that the flow keeps in hand.
 - The top's own logic is 26,490 cells at synthesis and 53,763 routed, 27,130 of
   them buffers, against the estimate of 16,000.
-- The hand-off LEF carries supply pins on more layers than M9, and the release
-  work (CI time, hand-off review, one `make signoff` from a clean checkout) is
-  not done.
+- The release work (CI within its time aim, the hand-off review, one
+  `make signoff` from a clean checkout) is not done. The hand-off LEF's M9
+  supply pins reach 9 nm beyond the die's north and south edges.
 - One partition mutant survives (a bit of `u_read_queue.backlog_data_q` held at
   1); sign-off's mutant bars are met (29 of 30 at the partition, 30 of 30 at
   the top).
