@@ -183,6 +183,8 @@ module tanana_xfr_tb;
   longint hcycle = 0;
   bit bench_failed = 0;
   bit bench_done = 0;
+  bit test_started = 0;
+  bit test_ended = 0;
   random_source test_random;
   bit trace = 0;
 
@@ -2494,16 +2496,35 @@ module tanana_xfr_tb;
   // directed: the design review's cases
   // ---------------------------------------------------------------------------
 
+  // Run the directed cases in turn, a group in each process
+  // Tasks are expanded where they are called, so one process holding every case compiles slowly.
+  string directed_only = "";
+  int directed_turn = 0;
+
   task automatic test_directed();
-    string only = "";
-    void'($value$plusargs("case=%s", only));
+    void'($value$plusargs("case=%s", directed_only));
     ingress_fill(0, 1024, test_random);
-    if (only == "") begin
+    directed_turn = 1;
+    wait (directed_turn == 4);
+    quiesce();
+    check_counters_exact("after the directed cases");
+  endtask
+
+  initial begin
+    wait (directed_turn == 1);
+    if (directed_only == "") begin
       directed_dr1();
       directed_dr2();
       directed_dr3();
       directed_dr4();
       directed_dr5();
+    end
+    directed_turn = 2;
+  end
+
+  initial begin
+    wait (directed_turn == 2);
+    if (directed_only == "") begin
       directed_r2_1();
       directed_r2_3();
       directed_r2_5();
@@ -2512,10 +2533,14 @@ module tanana_xfr_tb;
       race_egress_write_back();
       race_indirect();
     end
-    model_cases(only);
-    quiesce();
-    check_counters_exact("after the directed cases");
-  endtask
+    directed_turn = 3;
+  end
+
+  initial begin
+    wait (directed_turn == 3);
+    model_cases(directed_only);
+    directed_turn = 4;
+  end
 
   // Two commands accepted in consecutive cycles
   task automatic run_pair(transfer first, transfer second);
@@ -5070,22 +5095,83 @@ module tanana_xfr_tb;
     $display("test %s seed %0d clk %0.4f ns hclk %0.4f ns", test_name, seed, clk_period, hclk_period);
     reset_all();
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random": test_random_mix();
-      "directed": test_directed();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "ahb": test_ahb();
-      "ahb_reset": test_ahb_reset();
+      "workload", "latency", "random", "directed", "reset_core", "reset_fabric", "ahb", "ahb_reset":
+        test_started = 1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    wait (test_ended);
     report_statistics();
     if (!bench_failed) begin
       bench_done = 1;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // Run the named test in a process of its own
+  // Tasks are expanded where they are called, so one process holding every test compiles slowly.
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random_mix();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "directed") begin
+      test_directed();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_fabric") begin
+      test_reset_fabric();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ahb") begin
+      test_ahb();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ahb_reset") begin
+      test_ahb_reset();
+      test_ended = 1;
+    end
   end
 
   // Judge no assertion before each reset has acted at the first rising edge of its clock
