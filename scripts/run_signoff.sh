@@ -33,10 +33,14 @@ step signoff-partition signoff run signoff/xfr_partition.toml -j 4 --out "$out/x
 step layout-top make gds-top
 step signoff-top signoff run signoff/tanana_xfr.toml -j 4 --out "$out/tanana_xfr"
 
-# Own checks of targets that sign-off does not measure
+# Own checks of targets that sign-off does not measure, with the floorplan and scan chains of both placed levels
+step floorplan make check-floorplan-partition check-floorplan-top
 step checks make checks
 step flat-timing make flat-timing
 step clock-report make clock-report
+
+# Hand-off views of both levels, with their manifest
+step handoff make handoff
 
 echo
 if [ "$failed" -ne 0 ]; then
