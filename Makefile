@@ -125,6 +125,7 @@ clean-top:
 include tools/equiv.mk
 -include flow/flat.mk
 include flow/checks.mk
+include flow/buffers.mk
 include flow/handoff.mk
 
 # Tests and models
