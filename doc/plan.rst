@@ -627,6 +627,238 @@ pins. The clock pin stays at the edge's centre.
 Routing layers are M1 to M6 in a partition and M1 to M7 at the top. Power uses
 M8 and M9 at the top.
 
+Top-level size
+~~~~~~~~~~~~~~
+
+The top's own logic was estimated at 16,000 cells. In the closing build, whose
+layout inputs are those of commit 5f08c4c, signed off at commit a294a3f, it has
+26,490 cells at synthesis and 53,763 after routing. Synthesis places no
+buffers. The layout steps add 27,130 buffers, 67 inverters and 478 logic cells,
+so buffers are half of the routed cells and a third of their area. Flops are
+43% of the area.
+
+.. list-table:: Standard cells of the top, without partitions, macros, fillers
+   and taps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Kind
+     - Synthesis
+     - Routed
+     - Routed area (um2)
+   * - Flops
+     - 9,425
+     - 9,425
+     - 3,482.8
+   * - Clock gates
+     - 86
+     - 86
+     - 60.2
+   * - Logic
+     - 12,005
+     - 12,122
+     - 1,570.6
+   * - Inverters
+     - 4,964
+     - 4,994
+     - 245.7
+   * - Buffers
+     - 0
+     - 27,130
+     - 2,706.3
+   * - Tie cells
+     - 10
+     - 6
+     - 0.3
+   * - Total
+     - 26,490
+     - 53,763
+     - 8,065.9
+
+Every buffer and inverter that synthesis did not place falls in exactly one
+class. A cell on the ``clk`` or ``hclk`` network, traced from the port through
+buffers, inverters and clock gates, belongs to the clock tree. Off the clock
+networks the class follows the name that the inserting step gives. The hold
+repair names its buffers ``holdN`` (all are ``BUFx2`` or ``BUFx4``). Port
+buffering names its buffers ``inputN`` and ``outputN``, and scan stitching
+names those before the ``scan_out`` ports ``scan_out_buffer_N``. The repairs of
+slew, load, length and setup name theirs ``rebufferN``, ``max_lengthN`` and
+``load_slewN``, and their inverters ``remapN``. Such a cell is a repeater when
+a load below it lies 50 um or more from the net's real driver (Manhattan), and
+timing repair of a short net otherwise. The real driver and loads are found by
+tracing through the inserted cells. The bound is 50 um because the length
+repair itself places its buffers 38 um from their drivers at the median and
+50 um at the upper quartile. A cell of no such name would be counted as other,
+and there is none.
+
+.. list-table:: Inserted buffers and inverters of the top
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Share of the top's cell area
+   * - Clock tree
+     - 431
+     - 100.5
+     - 1.2%
+   * - Hold
+     - 5,614
+     - 467.6
+     - 5.8%
+   * - Repeaters on long nets
+     - 14,674
+     - 1,569.1
+     - 19.5%
+   * - Port buffers
+     - 1,383
+     - 114.4
+     - 1.4%
+   * - Timing repair on short nets
+     - 5,095
+     - 458.1
+     - 5.7%
+   * - Total
+     - 27,197
+     - 2,709.9
+     - 33.6%
+
+Placement inserted 14,597 of the 14,674 repeaters and 5,057 of the 5,095
+short-net repair cells, judging setup on estimated wires with ideal clocks. The clock tree stage
+and the routed ECO added the clock tree, every hold buffer and 115 other cells.
+
+.. list-table:: Inserted cells on signal nets by bus, with the distance from
+   the real driver to the farthest load below each cell
+   :header-rows: 1
+   :widths: 40 12 24 12 12
+
+   * - Bus
+     - Cells
+     - Mainly
+     - Median (um)
+     - Most (um)
+   * - Bank read data to the push stations
+     - 6,784
+     - 6,502 repeaters
+     - 209
+     - 268
+   * - Bank request registers to the bank pins
+     - 4,370
+     - 3,394 repeaters
+     - 86
+     - 206
+   * - Scan chain links
+     - 4,302
+     - 4,276 hold
+     - 1
+     - 137
+   * - Writers to the bank request registers
+     - 3,408
+     - 1,937 repeaters, 1,422 repair
+     - 59
+     - 221
+   * - ``me<p>_`` ports to and from the partitions
+     - 1,529
+     - 1,008 port, 521 hold
+     - 2
+     - 2
+   * - Pull data from the partitions
+     - 1,064
+     - 494 repair, 361 hold
+     - 41
+     - 63
+   * - ``scan_en``, one net of 9,509 loads
+     - 907
+     - 877 repeaters
+     - 219
+     - 347
+   * - Egress
+     - 894
+     - 517 repeaters
+     - 76
+     - 146
+   * - AHB-Lite and register access
+     - 863
+     - 497 repeaters
+     - 65
+     - 127
+   * - Push crossbar selects
+     - 741
+     - 483 repair
+     - 30
+     - 156
+   * - Other buses
+     - 1,904
+     -
+     -
+     -
+
+The repeaters serve these distances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Distance from the real driver (um)
+     - Repeaters
+   * - 50 to 100
+     - 4,268
+   * - 100 to 150
+     - 2,488
+   * - 150 to 200
+     - 3,193
+   * - 200 to 250
+     - 3,864
+   * - 250 and more
+     - 861
+
+The largest share follows from the floorplan. Every bank's read data goes to
+six loads at both ends of the hub (the push-station multiplexers of all four
+partitions, egress and the register block), so the read data of each bank
+group crosses the hub. These 1,024 nets carry the single-cycle bank read to the
+push stations, which has 33.3 ps of setup slack in flat timing, so these
+repeaters stay as long as the distance does. The bank request registers at the
+hub's centre reach the bank pins of both groups, and the ingress queue's 128
+data bits cross from the west column to the centre with 780 repeaters, 196 um
+at the median. Short-net repair is spread over every bus. The select nets of
+the push crossbar and of the bank arbiters, with about 100 to 180 loads each,
+take 844 of those cells.
+
+Most hold buffers repair clock skew, not wire. The scan chains are stitched by
+location before the clock tree, and 6,868 of the 9,408 links join flops on
+different clock nets. 2,929 links carry 4,275 hold buffers, and only 4 of
+those links join flops on the same clock net. Another 521 hold buffers stand
+behind the port buffers of the ``me<p>_`` inputs, whose minimum input delay is
+0 ps. No hold buffer stands before a bank pin, as the banks' clock lead
+intends.
+
+These are the starting points for area and power recovery. None of them has
+been made or tried.
+
+* Stitch the top's chains again after the clock tree, one clock net after
+  another, or put a lockup latch where a chain changes clock net. The chains'
+  flops hang on 401 clock nets, so about 401 crossings would be left in place
+  of 6,868, which now carry 362 um2 of buffers.
+* Time ``scan_en`` against the shift clock during layout, where it is now left
+  free and timed at the functional period. Its 907 buffers (138 um2) would
+  then only need to meet slew and load.
+* Remove or shrink repeaters on paths with slack after routing. The bank
+  request registers to the bank pins have 126.9 ps in flat timing and
+  412 um2 of buffers, placed on estimated wires.
+* Set the minimum input delay of the ``me<p>_`` ports from the microengine's
+  clock-to-output once it is known, so that their 521 hold buffers are
+  repaired against the real delay.
+* Shorten the long buses, which needs the floorplan or the RTL: the ingress
+  queue's head register nearer the hub, duplicated select registers for the
+  crossbar and arbiter multiplexers, or banks and push stations nearer each
+  other.
+
+Power by class has not been measured. You can regenerate every figure here
+with ``make buffer-report``, which reads the routed top, its synthesized and
+placed netlists, and writes ``build/top/reports/buffers.txt``. It fails when
+the database is missing or cannot be read.
+
 Clocking
 --------
 
