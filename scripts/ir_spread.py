@@ -6,6 +6,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -45,16 +46,32 @@ def read_sources(path):
     return points
 
 
-def read_partition_power(path):
+def read_partition_figure(path, name):
     if not path.is_file():
         raise CannotRun(f"partition report {path} is missing")
     try:
-        power = json.loads(path.read_text())["figures"]["power_mw"]
+        value = json.loads(path.read_text())["figures"][name]
     except (ValueError, KeyError, TypeError):
-        raise CannotRun(f"partition report {path} has no figures.power_mw")
-    if not isinstance(power, (int, float)) or power <= 0:
-        raise CannotRun(f"partition report {path} gives power_mw {power!r}")
-    return float(power)
+        raise CannotRun(f"partition report {path} has no figures.{name}")
+    if not isinstance(value, (int, float)) or value <= 0:
+        raise CannotRun(f"partition report {path} gives {name} {value!r}")
+    return float(value)
+
+
+def full_rate_power(partition_mw, macro_total_mw, macro_count, macro_mw, ratio):
+    """Return the partition's power and each window macro's power with its activity times ratio.
+
+    The macros' Liberty power is their clock pins and leakage, which run every cycle whatever the
+    traffic, so it stays. The standard cells and the stated power of each macro are taken as
+    activity, all of it, which bounds the clock tree's and the flops' clock pins' share from above.
+    """
+    stated_mw = macro_count * macro_mw
+    fixed_mw = macro_total_mw - stated_mw
+    if fixed_mw < 0 or macro_total_mw > partition_mw:
+        raise CannotRun(f"macro_power_mw {macro_total_mw:.2f} does not hold the {stated_mw:.2f} mW "
+                        f"stated for {macro_count} window macros within power_mw {partition_mw:.2f}")
+    active_mw = partition_mw - fixed_mw
+    return fixed_mw + ratio * active_mw, ratio * macro_mw, fixed_mw, active_mw
 
 
 def stale_layouts(path):
@@ -105,13 +122,22 @@ def main():
     parser.add_argument("--macro-mw", type=float, default=3.0, help="each window macro of a partition")
     parser.add_argument("--segment-um", type=float, default=5.4)
     parser.add_argument("--top-sheet-ohm", type=float, default=0.4, help="M8 and M9 resistance a square")
+    parser.add_argument("--full-rate", default="", help="partition instance taken at its full rate")
+    parser.add_argument("--full-rate-ratio", type=float, default=2.0,
+                        help="header rate at full rate over the workload's, one every 16 cycles against 32")
     arguments = parser.parse_args()
 
     started = time.monotonic()
     folder = arguments.folder
     try:
         sources = read_sources(arguments.bumps)
-        partition_mw = read_partition_power(arguments.partition_report)
+        partition_mw = read_partition_figure(arguments.partition_report, "power_mw")
+        if arguments.full_rate:
+            if not re.fullmatch(r"u_partition_\d+", arguments.full_rate):
+                raise CannotRun(f"--full-rate {arguments.full_rate} names no partition instance (u_partition_N)")
+            if not arguments.full_rate_ratio >= 1:
+                raise CannotRun(f"--full-rate-ratio {arguments.full_rate_ratio} is below 1")
+            macro_total_mw = read_partition_figure(arguments.partition_report, "macro_power_mw")
         for path in (arguments.top, arguments.partition):
             if not path.is_file():
                 raise CannotRun(f"database {path} is missing")
@@ -142,6 +168,23 @@ def main():
         }
         print("IR spread: reading the partition's window macros")
         run_layout(layout, ROOT / "scripts" / "ir_spread_macros.tcl", folder / "macros.log", environment)
+
+        # Scale the full-rate partition's activity
+        full_rate = None
+        environment.update({"IR_FULL_RATE": "", "IR_FULL_RATE_MW": "0", "IR_FULL_RATE_MACRO_MW": "0",
+                            "IR_FULL_RATE_RATIO": "1"})
+        if arguments.full_rate:
+            macro_count = sum(1 for line in (folder / "macros.txt").read_text().splitlines()
+                              if line.startswith("macro "))
+            full_mw, full_macro_mw, fixed_mw, active_mw = full_rate_power(
+                partition_mw, macro_total_mw, macro_count, arguments.macro_mw, arguments.full_rate_ratio)
+            full_rate = (arguments.full_rate, full_mw, full_macro_mw, fixed_mw, active_mw)
+            environment.update({"IR_FULL_RATE": arguments.full_rate, "IR_FULL_RATE_MW": str(full_mw),
+                                "IR_FULL_RATE_MACRO_MW": str(full_macro_mw),
+                                "IR_FULL_RATE_RATIO": str(arguments.full_rate_ratio)})
+            print(f"IR spread: {arguments.full_rate} at {arguments.full_rate_ratio:g} times the workload's rate: "
+                  f"{fixed_mw:.2f} mW of macro clock pins and leakage stay, {active_mw:.2f} mW of activity scale, "
+                  f"{full_mw:.2f} mW in all ({full_mw / partition_mw:.3f} times)")
         print("IR spread: solving the point and spread cases on both nets")
         log = run_layout(layout, ROOT / "scripts" / "ir_spread.tcl", folder / "ir_spread.log", environment)
         for line in log.splitlines():
@@ -151,6 +194,10 @@ def main():
             raise CannotRun(f"the solver did not finish, see {folder / 'ir_spread.log'}")
         with open(folder / "taps.csv", newline="") as file:
             taps = {row["tap"]: row for row in csv.DictReader(file)}
+        with open(folder / "probes.csv", newline="") as file:
+            probes = {row["probe"]: row for row in csv.DictReader(file)}
+        if not probes:
+            raise CannotRun(f"no bank supply pin was probed, see {folder / 'ir_spread.log'}")
         voltages = {(case, net): read_voltages(folder / f"{case}.{net}.voltages.csv") for case in CASES for net in NETS}
     except (CannotRun, subprocess.TimeoutExpired, OSError) as error:
         print(f"IR spread: FAIL: {error}")
@@ -161,12 +208,17 @@ def main():
     failures = []
     lines = [f"Top static drop, limit {arguments.limit_pct}% of {arguments.supply} V ({limit_mv:.1f} mV)",
              f"Partition {partition_mw:.2f} mW, window macros {arguments.macro_mw} mW each, "
-             f"top cells {arguments.logic_mw} mW by area, banks {arguments.bank_mw} mW each",
-             ""]
+             f"top cells {arguments.logic_mw} mW by area, banks {arguments.bank_mw} mW each"]
+    if full_rate:
+        name, full_mw, full_macro_mw, fixed_mw, active_mw = full_rate
+        lines.append(f"Full rate: {name} at {arguments.full_rate_ratio:g} times the workload's header rate, "
+                     f"{full_mw:.2f} mW ({fixed_mw:.2f} mW fixed, {active_mw:.2f} mW of activity scaled), "
+                     f"window macros {full_macro_mw:.2f} mW each, its sequencer's cells scaled alike")
+    lines.append("")
     for case in CASES:
         for net in NETS:
             drops = [((arguments.supply - voltage) if net == "VDD" else voltage, name, x, y)
-                     for name, x, y, voltage in voltages[(case, net)]]
+                     for name, x, y, voltage in voltages[(case, net)] if name not in probes]
             if not drops:
                 print(f"IR spread: FAIL: {case} {net} has no instance voltages")
                 return 2
@@ -199,6 +251,22 @@ def main():
                 east = max(d for x, d in entry["ends"] if x >= middle_x) * 1000
                 lines.append(f"         {partition}: west end {west:5.2f} mV, middle {max(entry['point']) * 1000:5.2f} mV, "
                              f"east end {east:5.2f} mV, worst fed tap {max(entry['taps'], default=0.0) * 1000:5.2f} mV")
+
+            # Drop at each bank's supply pins
+            by_bank = {}
+            for name, _, _, voltage in voltages[(case, net)]:
+                probe = probes.get(name)
+                if probe is not None and probe["net"] == net:
+                    by_bank.setdefault(probe["bank"], []).append((arguments.supply - voltage) if net == "VDD" else voltage)
+            expected = {probe["bank"] for probe in probes.values() if probe["net"] == net}
+            if set(by_bank) != expected:
+                print(f"IR spread: FAIL: {case} {net} has no voltage at the pins of {sorted(expected - set(by_bank))}")
+                return 2
+            for bank, bank_drops in sorted(by_bank.items()):
+                worst = max(bank_drops) * 1000
+                mean = sum(bank_drops) / len(bank_drops) * 1000
+                lines.append(f"         {bank}: pins worst {worst:5.2f} mV {worst / 10 / arguments.supply:5.2f}%, "
+                             f"mean {mean:5.2f} mV over {len(bank_drops)} points")
         lines.append("")
     lines.append(f"Run time {time.monotonic() - started:.0f} s")
     (folder / "report.txt").write_text("\n".join(lines) + "\n")

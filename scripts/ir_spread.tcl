@@ -163,10 +163,10 @@ proc to_top {inst x y} {
     set box [$inst getBBox]
     set orient [$inst getOrient]
     if {$orient in {MY R180}} {
-        set x [expr {$::width - $x}]
+        set x [expr {[um [[$inst getMaster] getWidth]] - $x}]
     }
     if {$orient in {MX R180}} {
-        set y [expr {$::height - $y}]
+        set y [expr {[um [[$inst getMaster] getHeight]] - $y}]
     }
     return [list [expr {[um [$box xMin]] + $x}] [expr {[um [$box yMin]] + $y}]]
 }
@@ -189,64 +189,79 @@ foreach inst $partitions {
 # and the rest evenly along every row. Each row is cut at the macros' edges and then into equal
 # pieces of at most the segment length, with a tap at the middle of each piece. Every row also has
 # a tap without power at each end, to read the drop there.
-set partition_mw $::env(IR_PARTITION_MW)
-set macro_mw $::env(IR_MACRO_MW)
-set segment_limit $::env(IR_SEGMENT_UM)
-set logic_mw [expr {$partition_mw - [llength $macros] * $macro_mw}]
-if {$logic_mw < 0} {
-    error "the window macros' [expr {[llength $macros] * $macro_mw}] mW exceed the partition's $partition_mw mW"
-}
-set row_length [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
-set plan {}
-set row_index 0
-foreach row $rows {
-    lassign $row x0 x1 vdd_low vdd_high vss_low vss_high
-    set row_y [expr {($vdd_low + $vdd_high + $vss_low + $vss_high) / 4}]
-    set cuts [list $x0 $x1]
-    set densities {}
-    foreach macro $macros {
-        lassign $macro mx0 my0 mx1 my1
-        set macro_rows 0
-        foreach other $rows {
-            lassign $other - - a b c d
-            set other_y [expr {($a + $b + $c + $d) / 4}]
-            if {$other_y >= $my0 && $other_y <= $my1} {
-                incr macro_rows
-            }
-        }
-        if {$macro_rows == 0} {
-            error "no pin row crosses the window macro at ($mx0, $my0)"
-        }
-        if {$row_y >= $my0 && $row_y <= $my1} {
-            lappend densities [list $mx0 $mx1 [expr {$macro_mw / ($mx1 - $mx0) / $macro_rows}]]
-        }
-        lappend cuts [expr {max($x0, min($x1, $mx0))}] [expr {max($x0, min($x1, $mx1))}]
+proc plan_partition {partition_mw macro_mw} {
+    global rows macros strap_width row_count
+    set segment_limit $::env(IR_SEGMENT_UM)
+    set logic_mw [expr {$partition_mw - [llength $macros] * $macro_mw}]
+    if {$logic_mw < 0} {
+        error "the window macros' [expr {[llength $macros] * $macro_mw}] mW exceed the partition's $partition_mw mW"
     }
-    set cuts [lsort -real -unique $cuts]
-    set logic_density [expr {$logic_mw / $row_length / $row_count}]
-    lappend plan [list point $row_index [expr {($x0 + $x1) / 2}] $row [expr {$partition_mw / $row_count}] 0.0]
-    lappend plan [list end $row_index [expr {$x0 + $strap_width / 2}] $row 0.0 0.0]
-    lappend plan [list end $row_index [expr {$x1 - $strap_width / 2}] $row 0.0 0.0]
-    set segment 0
-    foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
-        set length [expr {$high - $low}]
-        if {$length <= 0} continue
-        set pieces [expr {int(ceil($length / $segment_limit - 1e-9))}]
-        set piece [expr {$length / $pieces}]
-        for {set index 0} {$index < $pieces} {incr index} {
-            set middle [expr {$low + ($index + 0.5) * $piece}]
-            set density $logic_density
-            foreach span $densities {
-                lassign $span sx0 sx1 macro_density
-                if {$middle > $sx0 && $middle < $sx1} {
-                    set density [expr {$density + $macro_density}]
+    set row_length [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
+    set plan {}
+    set row_index 0
+    foreach row $rows {
+        lassign $row x0 x1 vdd_low vdd_high vss_low vss_high
+        set row_y [expr {($vdd_low + $vdd_high + $vss_low + $vss_high) / 4}]
+        set cuts [list $x0 $x1]
+        set densities {}
+        foreach macro $macros {
+            lassign $macro mx0 my0 mx1 my1
+            set macro_rows 0
+            foreach other $rows {
+                lassign $other - - a b c d
+                set other_y [expr {($a + $b + $c + $d) / 4}]
+                if {$other_y >= $my0 && $other_y <= $my1} {
+                    incr macro_rows
                 }
             }
-            lappend plan [list segment $row_index $middle $row 0.0 [expr {$density * $piece}]]
-            incr segment
+            if {$macro_rows == 0} {
+                error "no pin row crosses the window macro at ($mx0, $my0)"
+            }
+            if {$row_y >= $my0 && $row_y <= $my1} {
+                lappend densities [list $mx0 $mx1 [expr {$macro_mw / ($mx1 - $mx0) / $macro_rows}]]
+            }
+            lappend cuts [expr {max($x0, min($x1, $mx0))}] [expr {max($x0, min($x1, $mx1))}]
         }
+        set cuts [lsort -real -unique $cuts]
+        set logic_density [expr {$logic_mw / $row_length / $row_count}]
+        lappend plan [list point $row_index [expr {($x0 + $x1) / 2}] $row [expr {$partition_mw / $row_count}] 0.0]
+        lappend plan [list end $row_index [expr {$x0 + $strap_width / 2}] $row 0.0 0.0]
+        lappend plan [list end $row_index [expr {$x1 - $strap_width / 2}] $row 0.0 0.0]
+        foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+            set length [expr {$high - $low}]
+            if {$length <= 0} continue
+            set pieces [expr {int(ceil($length / $segment_limit - 1e-9))}]
+            set piece [expr {$length / $pieces}]
+            for {set index 0} {$index < $pieces} {incr index} {
+                set middle [expr {$low + ($index + 0.5) * $piece}]
+                set density $logic_density
+                foreach span $densities {
+                    lassign $span sx0 sx1 macro_density
+                    if {$middle > $sx0 && $middle < $sx1} {
+                        set density [expr {$density + $macro_density}]
+                    }
+                }
+                lappend plan [list segment $row_index $middle $row 0.0 [expr {$density * $piece}]]
+            }
+        }
+        incr row_index
     }
-    incr row_index
+    return $plan
+}
+set row_length [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
+set workload_plan [plan_partition $::env(IR_PARTITION_MW) $::env(IR_MACRO_MW)]
+
+# Plan the full-rate partition apart
+# Its power and its macros' power come scaled from the caller; the other partitions keep the workload's.
+set full_rate $::env(IR_FULL_RATE)
+set full_rate_plan {}
+if {$full_rate ne ""} {
+    if {[lsearch -exact [lmap inst $partitions {$inst getName}] $full_rate] < 0} {
+        error "no partition named $full_rate"
+    }
+    set full_rate_plan [plan_partition $::env(IR_FULL_RATE_MW) $::env(IR_FULL_RATE_MACRO_MW)]
+    puts [format "IR spread: %s at full rate, %.2f mW with %.2f mW a window macro" $full_rate \
+        $::env(IR_FULL_RATE_MW) $::env(IR_FULL_RATE_MACRO_MW)]
 }
 
 # Place the taps on every partition
@@ -257,6 +272,7 @@ set spread_power [dict create]
 set tap_count 0
 foreach inst $partitions {
     set partition_name [$inst getName]
+    set plan [expr {$partition_name eq $full_rate ? $full_rate_plan : $workload_plan}]
     foreach entry $plan {
         lassign $entry kind row_index x row point_mw spread_mw
         lassign $row - - vdd_low vdd_high vss_low vss_high
@@ -281,9 +297,91 @@ foreach inst $partitions {
 close $taps
 puts "IR spread: $tap_count taps on [llength $partitions] partitions, $row_count rows of [format %.3f $row_length] um each"
 
+# Place probes on each bank's supply pins
+# A probe is a cell without power with one M4 pin of the pin's height, placed on the west end, the
+# middle and the east end of every VDD and VSS stripe of the bank. The solver draws a macro's current
+# at the middles of its stripes, and a probe reads the grid's voltage where it stands. The probes join
+# the net only through the banks' pins, which the solver notes with a warning.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend banks $inst
+    }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] == 0} {
+    error "no bank macro in the top"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set stripes [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+    set mterm [$bank_master findMTerm $net_name]
+    if {$mterm eq "NULL"} {
+        error "the bank has no $net_name pin"
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            dict lappend stripes $net_name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+                [$box getTechLayer]]
+        }
+    }
+}
+lassign [lindex [dict get $stripes VDD] 0] - stripe_low - stripe_high stripe_layer
+set probe_size [expr {$stripe_high - $stripe_low}]
+set probe_lef [open $results/probes.lef w]
+puts $probe_lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach net_name {VDD VSS} {
+    set probe_name ir_probe_[string tolower $net_name]
+    puts $probe_lef "MACRO $probe_name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
+    puts $probe_lef [format "  SIZE %.3f BY %.3f ;" $probe_size $probe_size]
+    puts $probe_lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}] ;"
+    puts $probe_lef [format "    PORT\n      LAYER %s ;\n        RECT 0 0 %.3f %.3f ;\n    END\n  END %s" \
+        [$stripe_layer getName] $probe_size $probe_size $net_name]
+    puts $probe_lef "END $probe_name"
+}
+puts $probe_lef "END LIBRARY"
+close $probe_lef
+read_lef $results/probes.lef
+set probe_file [open $results/probes.csv w]
+puts $probe_file "probe,bank,net,place,x,y"
+set probe_count 0
+foreach inst $banks {
+    set bank_name [string map {\\ {}} [$inst getName]]
+    set bank_x0 [um [[$inst getBBox] xMin]]
+    set bank_x1 [um [[$inst getBBox] xMax]]
+    foreach net_name {VDD VSS} {
+        set probe_master [[ord::get_db] findMaster ir_probe_[string tolower $net_name]]
+        set net [$block findNet $net_name]
+        foreach stripe [dict get $stripes $net_name] {
+            lassign $stripe x0 y0 x1 y1 layer
+            if {$layer ne $stripe_layer || abs(($y1 - $y0) - $probe_size) > 1e-6} {
+                error "bank $net_name pin shape on [$layer getName], [expr {$y1 - $y0}] um high, is not a stripe"
+            }
+            set middle_y [expr {($y0 + $y1) / 2}]
+            foreach place {end middle end} x [list [expr {$x0 + $probe_size / 2}] [expr {($x0 + $x1) / 2}] \
+                    [expr {$x1 - $probe_size / 2}]] {
+                lassign [to_top $inst $x $middle_y] top_x top_y
+                if {$place eq "end"} {
+                    set place [expr {$top_x < ($bank_x0 + $bank_x1) / 2 ? "west" : "east"}]
+                }
+                set name "ir_probe_$probe_count"
+                set probe [odb::dbInst_create $block $probe_master $name]
+                $probe setLocation [dbu [expr {$top_x - $probe_size / 2}]] [dbu [expr {$top_y - $probe_size / 2}]]
+                $probe setPlacementStatus FIRM
+                [$probe findITerm $net_name] connect $net
+                puts $probe_file [format "%s,%s,%s,%s,%.4f,%.4f" $name $bank_name $net_name $place $top_x $top_y]
+                incr probe_count
+            }
+        }
+    }
+}
+close $probe_file
+puts "IR spread: $probe_count probes on the supply pins of [llength $banks] banks"
+
 # Share the top's own power by cell area
 # Every core cell but fillers, decaps, taps and ties takes power in proportion to its area, so that
-# they total the stated figure. Each bank takes its stated power.
+# they total the stated figure. Each bank takes its stated power. With a partition at full rate, the
+# cells of the transfer sequencer that serves it take their share times the rate ratio.
 set cells {}
 set cell_area 0.0
 set bank_count 0
@@ -303,11 +401,29 @@ foreach inst [$block getInsts] {
         set_pdnsim_inst_power -inst $name -power 0.0
     }
 }
+set sequencer_prefix ""
+if {$full_rate ne ""} {
+    set sequencer_prefix "g_partition\[[lindex [split $full_rate _] end]\].u_sequencer."
+}
+set sequencer_count 0
+set sequencer_mw 0.0
 foreach {name area} $cells {
-    set_pdnsim_inst_power -inst $name -power [expr {$::env(IR_LOGIC_MW) * 1e-3 * $area / $cell_area}]
+    set mw [expr {$::env(IR_LOGIC_MW) * $area / $cell_area}]
+    if {$sequencer_prefix ne "" && [string first $sequencer_prefix [string map {\\ {}} $name]] == 0} {
+        set mw [expr {$mw * $::env(IR_FULL_RATE_RATIO)}]
+        set sequencer_mw [expr {$sequencer_mw + $mw}]
+        incr sequencer_count
+    }
+    set_pdnsim_inst_power -inst $name -power [expr {$mw * 1e-3}]
 }
 puts [format "IR spread: %.1f mW over %d top cells, %.1f mW on each of %d banks" $::env(IR_LOGIC_MW) \
     [expr {[llength $cells] / 2}] $::env(IR_BANK_MW) $bank_count]
+if {$sequencer_prefix ne ""} {
+    if {$sequencer_count == 0} {
+        error "no cell of ${sequencer_prefix}* in the top"
+    }
+    puts [format "IR spread: %d cells of %s* at full rate, %.3f mW" $sequencer_count $sequencer_prefix $sequencer_mw]
+}
 
 # Solve both nets in each case
 set_pdnsim_net_voltage -net VDD -voltage $supply

@@ -56,3 +56,41 @@ def test_ir_spread_fails_on_four_times_the_partition_current(tmp_path):
     assert "IR spread: FAIL: point model VDD drop" in result.stdout
     assert "IR spread: FAIL: spread model VSS drop" in result.stdout
     assert "IR spread: PASS" not in result.stdout
+
+
+def test_ir_spread_fails_on_full_rate_without_macro_power(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_no_macro_power.json",
+                   full_rate="u_partition_3")
+    assert result.returncode != 0
+    assert "has no figures.macro_power_mw" in result.stdout
+
+
+def test_ir_spread_fails_on_full_rate_of_no_partition(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_workload.json", full_rate="partition_3")
+    assert result.returncode != 0
+    assert "IR spread: FAIL: --full-rate partition_3 names no partition instance" in result.stdout
+
+
+def test_ir_spread_fails_on_full_rate_below_the_workload(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_workload.json", full_rate="u_partition_3",
+                   full_rate_ratio="0.5")
+    assert result.returncode != 0
+    assert "--full-rate-ratio 0.5 is below 1" in result.stdout
+
+
+@pytest.mark.skipif(not (ROUTED_TOP.is_file() and PARTITION.is_file()), reason="no routed top in build/")
+def test_ir_spread_fails_on_full_rate_of_an_absent_partition(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_workload.json", full_rate="u_partition_7")
+    assert result.returncode != 0
+    assert "no partition named u_partition_7" in result.stdout
+
+
+@pytest.mark.skipif(not (ROUTED_TOP.is_file() and PARTITION.is_file()), reason="no routed top in build/")
+def test_ir_spread_fails_on_one_partition_at_six_times_its_rate(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_workload.json", full_rate="u_partition_3",
+                   full_rate_ratio="6")
+    assert result.returncode != 0
+    assert "118.20 mW in all" in result.stdout
+    assert "g_bank[7].u_ram.u_macro: pins worst" in result.stdout
+    assert "IR spread: FAIL: point model VSS drop" in result.stdout
+    assert "IR spread: PASS" not in result.stdout
