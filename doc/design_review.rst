@@ -392,9 +392,20 @@ been run and passed, with the record named.
      - moderate
      - The integration notes state the power at the typical corner and that
        the slow corner's 0.63 V leaves 10% below the nominal 0.7 V, of which
-       the block takes 3%. A run at one partition's full rate was not made.
-     - A drop run with one partition at its full rate.
-     - open
+       the block takes 3%. The own drop check takes one partition at its full
+       rate (``IR_SPREAD_FULL_RATE``). Its standard cells and the 3 mW stated
+       for each window macro (15.34 mW) double, while the macros' clock pins
+       and leakage (26.16 mW) stay, so it draws 56.84 mW, 1.37 times the
+       workload's 41.50 mW, and its sequencer's cells take twice their share
+       of the top's power. That bounds the full rate from above.
+     - Own check on the closing layout, inputs of commit 5f08c4c
+       (runs/2026-12-21-drop-rows), each partition at full rate in turn.
+       Point model at worst 17.51 mV (2.50%) VDD and 18.61 mV (2.66%) VSS,
+       with partition 3, over the top's 2.5% share, and 2.63% VSS with
+       partition 2. Spread model at worst 1.05% (partition 1, VSS). With the
+       partition's own 0.42% scaled to about 0.58%, the point model sums to
+       3.24% and the spread model to 1.63%.
+     - open (point model over 2.5% at full rate)
    * - P-4
      - The plan gave no figures for the top's M5, M6 and M7 straps below the
        mesh, for the straps over the banks or for the pair over each strip.
@@ -402,8 +413,12 @@ been run and passed, with the record named.
      - The plan gives them: M5 0.12 um at 2.7 um, M6 0.288 um at 5.4 um, M7
        0.544 um at 10.8 um over the spine, and strip pairs of 0.424 um
        (south) and 0.212 um (north).
-     - The drop at each bank's supply pins is not reported separately.
-     - fixed, bank figure open
+     - Own check (runs/2026-12-21-drop-rows), with probes on the ends and
+       middle of every supply stripe of each bank. At the workload the worst
+       bank pin drop is 3.90 mV (0.56%, bank 0, spread model, VSS) and the
+       means are 1.4 to 2.8 mV. With one partition at full rate it is at most
+       4.48 mV (0.64%).
+     - fixed, run (estimate)
    * - P-5
      - Eight M8 pairs over a partition take 42.2 um against its 41.58 um, so
        the strip's own pair might not fit.
@@ -481,9 +496,11 @@ been run and passed, with the record named.
    * - P-14
      - Electromigration cannot be judged from the plan.
      - minor
-     - None. The kit's technology LEF has no current limits, so no check
+     - None. The kit's technology LEF has no DCCURRENTDENSITY,
+       ACCURRENTDENSITY or MAXCURRENT entry, as was checked, so no check
        judges current density.
-     - none
+     - The own drop check writes each wire piece's current (at most 13.2 mA,
+       on M9, with partition 3 at full rate), with no limit to hold it to.
      - open
 
 The reviews also recomputed figures that held. Sustained traffic loads each
