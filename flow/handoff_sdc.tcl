@@ -12,21 +12,186 @@ foreach corner {SS FF} {
     read_spef -corner $corner $results/final.spef
 }
 
+# Give the lines of a constraints file, read once
+proc source_lines {file} {
+    global source_files
+    if {![info exists source_files($file)]} {
+        set channel [open $file]
+        set source_files($file) [split [read $channel] "\n"]
+        close $channel
+    }
+    return $source_files($file)
+}
+
+# Give the comment block above an exception command in its source file, past any exception commands between
+# An exception without a comment has no reason, which the hand-off must not pass on.
+set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis \
+    set_disable_timing set_clock_groups}
+proc exception_reason {file line} {
+    global exception_commands
+    set lines [source_lines $file]
+    set reason {}
+    set index [expr {$line - 2}]
+    while {$index >= 0} {
+        set text [string trim [lindex $lines $index]]
+        if {[string match "#*" $text]} {
+            set reason [linsert $reason 0 [string trimleft $text "# "]]
+        } elseif {$text eq "" || [llength $reason]} {
+            break
+        } else {
+            # Step over the whole statement, which may continue over several lines
+            set start $index
+            while {$start > 0 && [string match {*\\} [lindex $lines [expr {$start - 1}]]]} {
+                incr start -1
+            }
+            set words [split [string trim [lindex $lines $start]]]
+            if {[lindex $words 0] ni $exception_commands} {
+                break
+            }
+            set index $start
+        }
+        incr index -1
+    }
+    join $reason "\n"
+}
+
+# Give the reason of a command found by its text, where the reader gives no line
+# The reader evaluates the top file of the constraints as a whole, so only a file that it sources keeps its lines.
+proc exception_reason_by_text {file text} {
+    set first [string trim [lindex [split $text "\n"] 0]]
+    set reasons {}
+    set line 0
+    foreach source_line [source_lines $file] {
+        incr line
+        if {[string trim $source_line] eq $first} {
+            lappend reasons [exception_reason $file $line]
+        }
+    }
+    if {[llength [lsort -unique $reasons]] != 1} {
+        return ""
+    }
+    lindex $reasons 0
+}
+
+# Write an argument as SDC, with timing objects by name
+proc sdc_words {value} {
+    if {![llength $value] || ![sta::is_object [lindex $value 0]]} {
+        return $value
+    }
+    set getters {Port get_ports Pin get_pins Clock get_clocks Instance get_cells Net get_nets LibertyCell get_lib_cells}
+    set names [dict create]
+    foreach object $value {
+        if {![sta::is_object $object]} {
+            error "mixed timing objects and words in one argument: $value"
+        }
+        dict lappend names [dict get $getters [sta::object_type $object]] [get_full_name $object]
+    }
+    set parts {}
+    dict for {getter list} $names {
+        lappend parts "\[$getter {[join $list { }]}\]"
+    }
+    if {[llength $parts] == 1} {
+        return [lindex $parts 0]
+    }
+    return "\[list [join $parts { }]\]"
+}
+
+# Record each exception as it is read, with its reason
+set exceptions {}
+set unexplained {}
+proc record_exception {command arguments frame} {
+    global exceptions unexplained constraints_file
+    set reason ""
+    if {[dict exists $frame file]} {
+        set reason [exception_reason [dict get $frame file] [dict get $frame line]]
+    } elseif {[dict exists $frame cmd]} {
+        set reason [exception_reason_by_text $constraints_file [dict get $frame cmd]]
+    }
+    set words [list $command]
+    foreach argument $arguments {
+        lappend words [sdc_words $argument]
+    }
+    if {$reason eq ""} {
+        lappend unexplained [join $words " "]
+    }
+    lappend exceptions [list $reason [join $words " "]]
+}
+foreach command $exception_commands {
+    rename $command original_$command
+    proc $command {args} [format {
+        record_exception %1$s $args [info frame -1]
+        uplevel 1 [list original_%1$s {*}$args]
+    } $command]
+}
+
 # Evaluate this mode's constraints on the built tree
 # The wires are read first, because the port budgets count from the register nearest the mean clock
-# arrival at both corners, and that register is chosen on the routed tree.
+# arrival at both corners, and that register is chosen on the routed tree. The top goes without port drivers,
+# since the chip supplies its own. The partition keeps the top's measured drivers, because its input budgets end
+# at their inputs.
 set clock_tree_built 1
-read_sdc constraints/$design.sdc
+set port_drivers [expr {$level eq "partition"}]
+set constraints_file constraints/$design.sdc
+read_sdc $constraints_file
+if {[llength $unexplained]} {
+    error "exceptions without a reason in the comment above them: [join $unexplained {; }]"
+}
 
 # Write them as plain commands
 set sdc_file $::env(SDC_FILE)
-write_sdc -digits 6 $sdc_file
+write_sdc -digits 6 $sdc_file.written
+
+# Replace the written exceptions with the recorded ones and their reasons
+set channel [open $sdc_file.written]
+set written [split [read $channel] "\n"]
+close $channel
+file delete $sdc_file.written
+set kept {}
+set statement {}
+foreach line $written {
+    lappend statement $line
+    if {[string match {*\\} $line]} {
+        continue
+    }
+    if {[lindex [split [string trim [lindex $statement 0]]] 0] ni $exception_commands} {
+        lappend kept {*}$statement
+    }
+    set statement {}
+}
+set text [join $kept "\n"]
 
 # Drop the slow library's name from the port drivers, so that every corner finds the cell in its own library
-set channel [open $sdc_file]
-set text [read $channel]
-close $channel
 regsub -all -- {-library \S+ (-lib_cell)} $text {\1} text
+
+# Name the clock arrivals that the port delays count from
+set header [list "# $design, mode $mode, evaluated on the routed layout with its extracted wires"]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach corner {SS FF} {
+        lappend arrivals [format "%.1f ps at %s" [mean_clock_arrival $name $corner] $corner]
+    }
+    lappend header "# Mean arrival of $name at the registers from its port: [join $arrivals {, }]"
+}
+lappend header "# Port delays count from the clock arrival at their -reference_pin, the register nearest that mean."
+if {$port_drivers} {
+    lappend header "# Port drivers are those of the level's sign-off, each input's the top's cell that its budget ends at."
+} else {
+    lappend header "# No port has a driving cell: set your own at every input, the clocks included."
+}
+
 set channel [open $sdc_file w]
-puts -nonewline $channel $text
+puts $channel [join $header "\n"]
+puts $channel $text
+puts $channel "###############################################################################"
+puts $channel "# Timing exceptions, each with its reason"
+puts $channel "###############################################################################"
+foreach exception $exceptions {
+    lassign $exception reason command
+    foreach line [split $reason "\n"] {
+        puts $channel "# $line"
+    }
+    puts $channel $command
+}
 close $channel
+puts "Hand-off constraints: $sdc_file, [llength $exceptions] exceptions with their reasons"
