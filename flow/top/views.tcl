@@ -28,6 +28,26 @@ read_spef $results/final.spef
 set views $results/views
 file mkdir $views
 write_timing_model -library_name tanana_xfr_$corner $views/tanana_xfr_$corner.lib
+
+# Give the cell the die's area
+# The model's area is the sum of the cells inside, about half the die, and the chip counts a hard block by its outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
+set view_file $views/tanana_xfr_$corner.lib
+set channel [open $view_file]
+set view_text [read $channel]
+close $channel
+if {![regsub -line {^(\s*area : )[0-9.]+;} $view_text "\\1[format %.3f $die_area];" view_text]} {
+    error "no area in $view_file"
+}
+set channel [open $view_file w]
+puts -nonewline $channel $view_text
+close $channel
+unset view_text
+puts "Views: area of tanana_xfr_$corner set to the die's [format %.3f $die_area] um2"
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/tanana_xfr.lef
 
