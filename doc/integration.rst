@@ -3,134 +3,56 @@ Integration notes
 
 Tanana-XFR is delivered as one hard block, ``tanana_xfr``, which contains its
 four partitions. It serves one microengine cluster, so a chip with four
-clusters places it four times. This page tells you what to supply to the
-block and what you receive with it. The port and register rules are in the
-interface specification (doc/interface.rst).
+clusters places it four times. This page gives what you must provide to the
+block and what you must respect around it. What the ports and registers do is
+specified in the *Tanana-XFR interface specification*, and the floorplan and
+clocking are explained in the *Tanana-XFR specification*.
 
-Clocks and resets
------------------
+Placement and pins
+------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 74
-
-   * - Port
-     - Side
-     - What you supply
-   * - ``clk``
-     - west
-     - 1.19 GHz (840 ps) in ``func`` and 100 MHz in ``shift``, with 25 ps of
-       setup and 8 ps of hold uncertainty
-   * - ``hclk``
-     - east
-     - 600 MHz, asynchronous to ``clk``, and 100 MHz in ``shift``
-   * - ``rst_n``
-     - west
-     - active low, asserted and released at any time, low for at least two
-       ``clk`` cycles
-   * - ``hresetn``
-     - east
-     - active low, asserted and released at any time, low for at least two
-       ``hclk`` cycles, with every AHB-Lite master driving IDLE while it is
-       low
-
-The block synchronizes each reset itself. The clock tree from ``clk`` to the
-block's registers is planned at 500 ps, and the measured figure comes with the
-Liberty view. Balance your cluster tree so that the microengines and the
-network interface see the clock at the block's mean arrival, because the port
-budgets count from it. The same holds for ``hclk``, whose small tree feeds
-only the register block at the east end, and your AHB-Lite master.
-
-Reset the microengines and the network interface together with ``rst_n``. A
-core reset drops every transfer in flight without a completion and leaves the
-header buffer and the windows unspecified. The block drives ``ahb_hreadyout``
-high while ``hresetn`` is low, as AHB-Lite slaves do, and registers an address
-phase from the first ``hclk`` edge after the rise. Its registers leave reset
-at the fourth edge, so a transfer that your master starts in the first cycles
-after the reset is held with up to three wait states and then served.
-
-Port budgets
-------------
-
-Each budget is the part of the 840 ps (or 1,667 ps) cycle that the logic
-outside the block may use, counted from the mean clock arrival at the
-block's registers, not from the clock pin. The block assumes a
-``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+The block is 371.52 x 185.76 um. Its signals use M1 to M7 and its supply mesh
+M8 and M9, which is every metal layer below the pad layer, so you route
+nothing over it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 45
 
    * - Ports
-     - Clock
-     - Input max, min
-     - Output max, min
-   * - ``me0_`` to ``me3_``
-     - ``clk``
-     - 336 ps, 0 ps
-     - 336 ps, 0 ps
-   * - ``ingress_``, ``egress_``
-     - ``clk``
-     - 420 ps, 0 ps
-     - 420 ps, 0 ps
-   * - ``ahb_``
-     - ``hclk``
-     - 833 ps, 0 ps
-     - 833 ps, 0 ps
-   * - every port in ``shift``
-     - both
-     - 4.0 ns, 0 ns
-     - 4.0 ns, 0 ns
+     - Side
+     - Layer
+   * - ``me0_``, ``me1_``, over partitions 0 and 1
+     - north
+     - M5
+   * - ``me2_``, ``me3_``, over partitions 2 and 3
+     - south
+     - M5
+   * - ``clk``, ``rst_n``, ``ingress_``, ``egress_``
+     - west
+     - M4 and M6
+   * - ``hclk``, ``hresetn``, ``ahb_``
+     - east
+     - M4 and M6
+   * - ``scan_``
+     - west and east, see Scan
+     - M4 and M6
 
-The operand data outputs (``me<p>_operand_a_data`` and ``_b_data``) come
-from the block's read multiplexer without an output register, in the cycle
-after their address, within the same 336 ps budget.
-
-Microengine and network interface
----------------------------------
-
-The microengine must hold a window read, window write, wait-mask write or
-clear until a cycle in which ``me<p>_access_ready`` is high. That signal is
-low while the block's core logic is in reset and for one cycle after each
-access that the block has to hold for a row conflict. Commands use their own
-``me<p>_cmd_ready``.
-
-The network interface must announce a packet to the microengines only after
-the ``ingress_written`` pulse of the packet's last beat. An accepted beat can
-still wait for a bank, and a thread told of the packet earlier could read the
-old beat. ``ingress_written`` pulses once for each accepted beat, in
-acceptance order.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Bits of ``scan_in`` and ``scan_out``
-     - Chain
-   * - 0 to 7
-     - the top's chains on ``clk``
-   * - 8
-     - the top's chain on ``hclk``
-   * - 9 + 8p to 16 + 8p
-     - chains 0 to 7 of partition p
-
-In ``shift`` mode you hold ``scan_en`` at 1 and run both clocks at 10 ns.
-``scan_en`` also holds every clock gate open. Hold ``rst_n`` and ``hresetn``
-high while you shift. No chain crosses a clock domain or a level, and the
-reset synchronizers are not in any chain. Each partition chain is about 500
-flops long. The order inside a chain follows placement and is read from the
-final netlist. The kit's scan flop has only an inverting output, so the data
-invert at every flop of a chain, and your patterns must allow for that.
+Every signal pin is one minimum-width shape at the die edge, 24 x 84 nm on M4
+and M5 and 32 x 69 nm on M6. The layout reaches beyond the outline at the
+north and south edges. The M9 supply straps run 9 nm past both edges, because
+their ends are left untrimmed, and the VSS rails along those edges, with their
+via stacks up to M5, run up to 23 nm past them. The LEF shows the straps in
+its supply pins and covers the rest with obstructions 23 nm beyond those
+edges, so keep the shapes of a neighbouring block at the rules' spacing from
+them.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, with pins on its M9
-straps. The block's signals use M1 to M7 and its mesh M8 and M9, which is every
-metal layer below the pad layer, so you route nothing over it.
+The block has one supply, ``VDD``, and one ground, ``VSS``, with pins on its
+M9 straps only. The straps are 2 um wide, and a VDD and a VSS strap stand
+3 um apart.
 
 The grid is designed for the 52 bumps below, 26 on each rail, and your bump
 array must put a bump of the stated rail at each point. Each bump is a square
@@ -138,14 +60,12 @@ array must put a bump of the stated rail at each point. Each bump is a square
 one rail stand at least 50 um apart. The drop was analysed with each bump's
 current entering the block at the feed points that
 ``signoff/tanana_xfr.bumps.toml`` lists for it, every 2 um along each M9
-strap of its rail under the pad. Your pad must cover all of them. The M9
-straps are 2 um wide, and a VDD and a VSS strap stand 3 um apart, so a pad
-covers two or three straps of its rail. Coordinates are in um from the
-block's lower left corner with the block placed R0. The plan is not
-symmetric in the rails, so place the block R0 or MY only, and give it a bump
-map of its own in MY: mirrored about the x axis, every bump would land on the
-other rail. The outer pads reach the block's north and south edges, so keep
-another instance's bumps at least 9 um beyond those edges.
+strap of its rail under the pad, and your pad must cover all of them.
+Coordinates are in um from the block's lower left corner with the block placed
+R0. The plan is not symmetric in the rails, so place the block R0 or MY only,
+and give it a bump map of its own in MY. Mirrored about the x axis, every bump
+would land on the other rail. The outer pads reach the block's north and south
+edges, so keep another instance's bumps at least 9 um beyond those edges.
 
 .. list-table:: Bump plan
    :header-rows: 1
@@ -175,28 +95,406 @@ another instance's bumps at least 9 um beyond those edges.
 
 The two bumps beside each partition centre are those at x = 78.517 and
 103.517 (west partitions) and 267.787 and 292.787 (east partitions). In rows 1
-and 4 the other bumps sit 8 um from the die edge, where their pads cover the
-port-buffer strip. The file ``signoff/tanana_xfr.bumps.toml`` lists the same
-plan as the feed points of the drop analysis.
+and 4 the other bumps sit 8 um from the die edge, over the port-buffer strip.
 
-The block draws 258.5 mW at the typical corner with the workload's activity,
-about 369 mA on each rail at 0.7 V, or 14.2 mA a bump on average. Static IR
-drop inside the block is planned within 3% of the supply, 2.5% at the top
-level and 0.5% in a partition, measured from those bumps. Timing is signed
-off at the slow corner's 0.63 V, 10% below the nominal 0.7 V, so your grid,
-package and regulator must hold every bump at 0.651 V or more, which leaves
-them 7% of the supply once the block's own 3% is taken. The memories are taken at 3 mW for each of the
-16 window macros and 6 mW for each of the 8 bank macros, 96 mW in all
-(estimates). With the logic's activity from the testbench's workload run,
-sign-off gives 258.5 mW for the whole block, each partition 41.6 mW of it, and a
-top-level drop of 1.7% on VDD and 1.5% on VSS.
+With the activity of the testbench's workload run, sign-off gives the block
+258.0 mW at the typical corner, 41.5 mW of it in each partition. That is about
+369 mA on each rail at 0.7 V, or 14.2 mA a bump on average. The block's own
+static drop is planned within 3% of the supply, 2.5% at the top level and
+0.5% in a partition, measured from these bumps. Sign-off reads 1.72% on VDD
+and 1.52% on VSS at the top level, both at partition 3's pin centre, and
+0.42% in the partition. Timing is signed off at the slow corner's 0.63 V, 10%
+below the nominal 0.7 V, so your grid, package and regulator must hold every
+bump at 0.651 V or more, which leaves them 7% of the supply once the block's
+own 3% is taken.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Port
+     - What you supply
+   * - ``clk``
+     - 1.19 GHz (840 ps) in ``func``, 100 MHz in ``shift``
+   * - ``hclk``
+     - 600 MHz (1,666.7 ps), asynchronous to ``clk``, 100 MHz in ``shift``
+
+Each clock has its own tree inside the block. ``hclk`` feeds only the
+register block at the east end. The table gives the arrival at the block's
+registers after a sharp edge at the port, with the 5% derates on. The earliest
+and latest are the Liberty views' minimum and maximum clock tree paths, and
+the mean is the one that the hand-off SDC names.
+
+.. list-table:: Clock arrival at the registers, from the port (ps)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Earliest
+     - Mean
+     - Latest
+   * - ``clk`` at SS
+     - 303.6
+     - 363.2
+     - 409.5
+   * - ``clk`` at FF
+     - 203.0
+     - 240.9
+     - 281.0
+   * - ``hclk`` at SS
+     - 134.5
+     - 140.0
+     - 146.3
+   * - ``hclk`` at FF
+     - 88.5
+     - 93.4
+     - 98.5
+
+The flat clock report of the closing build, with a ``BUFx4_ASAP7_75t_R``
+driving the port, reads the latest ``clk`` arrival at 404.6 ps and a spread of
+92.9 ps at SS (275.1 ps and 67.6 ps at FF).
+
+The port budgets count from the mean arrival, because the microengines and
+the network interface are clocked from the same cluster tree. Your tree must
+therefore deliver ``clk`` to the block's port earlier than to the registers at
+the other end of its port paths, by the mean in the table at each corner, and
+``hclk`` earlier than to your AHB-Lite master by its own mean. The budgets
+already take 25 ps of setup and 8 ps of hold uncertainty off the cycle. Your
+skew between the block's mean arrival and those registers, with jitter, must
+stay within those figures. A transition at the port adds about 1 ps of
+arrival for every 4 ps at SS, and the Liberty views give the figures for
+transitions up to 320 ps.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the logic outside the block may use,
+counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input max, min
+     - Output max, min
+   * - ``me0_`` to ``me3_``
+     - ``clk``
+     - 336 ps, 0 ps
+     - 336 ps, 0 ps
+   * - ``ingress_``, ``egress_``
+     - ``clk``
+     - 420 ps, 0 ps
+     - 420 ps, 0 ps
+   * - ``ahb_``
+     - ``hclk``
+     - 833 ps, 0 ps
+     - 833 ps, 0 ps
+   * - every port in ``shift``
+     - both
+     - 4.0 ns, 0 ns
+     - 4.0 ns, 0 ns
+
+The operand data outputs (``me<p>_operand_a_data`` and ``_b_data``) come
+from the block's read multiplexer without an output register, in the cycle
+after their address, within the same 336 ps budget. The block was signed off
+with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. Its
+hand-off SDC keeps the loads and leaves the drivers to you.
+
+The tables below give the worst figure of each port group in the Liberty
+views, relative to the clock edge at the port, with a sharp clock edge, a
+20 ps transition on each input and 10 fF on each output. The views were
+written by ``make handoff`` at commit 36a06c7 from the routed top of the
+closing build (layout inputs of commit 5f08c4c). The last two columns count
+the same figures from the mean arrival, less the 25 ps and 8 ps of
+uncertainty, so that they compare directly with the budgets. An input may
+arrive that long after the mean edge at SS, and may change that long before
+it at FF. An output leaves that much of the cycle outside at SS, and holds
+that long after the mean edge at FF.
+
+.. list-table:: Inputs (ps)
+   :header-rows: 1
+
+   * - Inputs
+     - Setup at SS
+     - Hold at FF
+     - Latest arrival after the mean, SS (budget)
+     - Change allowed before the mean, FF
+   * - ``me<p>_``
+     - 78.5
+     - 186.7
+     - 373.3 (336)
+     - 46.2
+   * - ``ingress_``, ``egress_``
+     - -32.4
+     - 196.6
+     - 484.2 (420)
+     - 36.3
+   * - ``ahb_``
+     - 449.7
+     - 17.9
+     - 1,052.0 (833)
+     - 67.5
+
+.. list-table:: Outputs (ps)
+   :header-rows: 1
+
+   * - Outputs
+     - Clock to output, latest at SS
+     - Clock to output, earliest at FF
+     - Left outside at SS (budget)
+     - Held after the mean, FF
+   * - ``me<p>_``, registered
+     - 727.9
+     - 306.5
+     - 450.3 (336)
+     - 57.6
+   * - ``me<p>_operand_*_data``
+     - 753.3
+     - 341.3
+     - 424.9 (336)
+     - 92.4
+   * - ``ingress_``, ``egress_``
+     - 669.7
+     - 303.7
+     - 508.5 (420)
+     - 54.8
+   * - ``ahb_``
+     - 771.6
+     - 226.2
+     - 1,010.1 (833)
+     - 124.8
+
+The inputs' margin is smaller in sign-off, where each input has its
+``BUFx4_ASAP7_75t_R``. The least there is +16.2 ps of setup at SS, on
+``me0_signal_clear_thread[2]``.
+
+The Liberty views time ``func`` only. ``scan_en`` has no arc in them, since
+``func`` holds it at 0, and ``ahb_htrans[0]`` has none because the block does
+not read it. ``rst_n`` and ``hresetn`` have one setup arc each, the recovery
+of their synchronizers, and no hold arc. The views have no arc from ``rst_n``
+or ``hresetn`` to the outputs that they force without a clock edge (see
+Resets), because that path runs through the synchronizers' asynchronous clear,
+which neither sign-off nor the views time.
+
+Resets
+------
+
+Each reset is active low, and you may assert and release it at any time. The
+block synchronizes it in its own domain, with asynchronous assertion and
+synchronous release. Its functional flops take the reset synchronously, so
+the clock of the domain must run while the reset is low. Hold ``rst_n`` low
+for at least three rising ``clk`` edges, and ``hresetn`` for at least three
+rising ``hclk`` edges. A reset of one domain alone leaves the other running.
+The edge counts of each case are in the interface specification, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - While ``rst_n`` is low
+     - While ``hresetn`` is low
+   * - ``me<p>_cmd_ready``, ``me<p>_access_ready``, ``ingress_ready``,
+       ``egress_request_ready``
+     - 0 without waiting for an edge, within 749 ps of the fall at SS and
+       423 ps at FF
+     - unaffected
+   * - every other core valid output and ``me<p>_wake``
+     - 0 within the first rising ``clk`` edges of the reset
+     - unaffected
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - running. Core accesses end in ERROR, and ``STATUS.core_reset`` reads 1.
+     - 1 and 0 without waiting for an edge, within 533 ps of the fall at SS
+       and 273 ps at FF
+   * - Inputs of the domain
+     - ignored
+     - ignored, and your masters must drive ``ahb_htrans`` IDLE
+
+The times after a fall were measured on the routed top with the
+synchronizers' clear arcs timed, which sign-off leaves out.
+
+Reset the microengines and the network interface with ``rst_n``. A core reset
+drops every transfer in flight without a completion and leaves the header
+buffer and the windows unspecified. The ready outputs rise a few ``clk``
+edges after ``rst_n`` rises, and every port works normally from then on.
+
+The AHB-Lite port follows the reset rules of the AHB-Lite protocol. It samples
+an address phase from the first rising ``hclk`` edge after ``hresetn`` rises,
+while its registers leave reset a few edges later. A transfer that your
+master starts in those first cycles is therefore held with ``ahb_hreadyout``
+low, for at most three wait states, and then served. While the core is in
+reset, an access that needs the core ends in ERROR and sets
+``ERROR.core_reset_error``. Poll ``STATUS.core_reset`` before you use the
+buffer or the counters after a core reset.
+
+Microengine and network interface
+---------------------------------
+
+The microengine must hold a window read, window write, wait-mask write or
+clear until a cycle in which ``me<p>_access_ready`` is high. That signal is
+low while the core is in reset and for one cycle after each access that the
+block has to hold for a row conflict. Commands use their own
+``me<p>_cmd_ready``.
+
+The network interface must announce a packet to the microengines only after
+the ``ingress_written`` pulse of the packet's last beat. An accepted beat can
+still wait for a bank, and a thread told of the packet earlier could read the
+old beat. ``ingress_written`` pulses once for each accepted beat, in
+acceptance order.
+
+AHB-Lite registers
+------------------
+
+The slave serves 32-bit accesses at word-aligned offsets of ``ahb_haddr``
+(12 bits). Any other size or offset, an offset outside the map and a write to
+a read-only register end with the two-cycle ERROR response. The fields are in
+the interface specification, section AHB-Lite registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 12 16 30
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5846_5201
+     - constant
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - counter enable and clear
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0x0
+     - core reset flag, handshake busy
+   * - 0x0C
+     - ``ERROR``
+     - RW1C
+     - 0x0
+     - core reset error, decode error
+   * - 0x10
+     - ``BUFFER_ADDRESS``
+     - RW
+     - 0x0
+     - beat address for indirect access
+   * - 0x14
+     - ``BUFFER_COMMAND``
+     - WO
+     - none
+     - 1 reads the beat, 2 writes it
+   * - 0x20
+     - ``INGRESS_BEATS``
+     - RO
+     - 0x0
+     - ingress handshakes
+   * - 0x24
+     - ``EGRESS_BEATS``
+     - RO
+     - 0x0
+     - egress handshakes
+   * - 0x28
+     - ``READ_TRANSFERS``
+     - RO
+     - 0x0
+     - read completions
+   * - 0x2C
+     - ``WRITE_TRANSFERS``
+     - RO
+     - 0x0
+     - write completions
+   * - 0x30 to 0x3C
+     - ``BUFFER_DATA0`` to ``BUFFER_DATA3``
+     - RW
+     - 0x0
+     - beat data, bits 31:0 first
+
+Scan
+----
+
+There is no test-mode pin. ``scan_en`` selects the scan path of every flop
+and holds every clock gate open through its test-enable pin, so tie it to 0
+in functional use. Shift with both clocks at 10 ns (100 MHz) and ``scan_en``
+at 1, and hold ``rst_n`` and ``hresetn`` high, since the reset synchronizers
+are on no chain. No chain crosses a clock domain or a level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 10 14 24
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chain
+     - Clock
+     - Flops
+     - Sides, in and out
+   * - 0 to 6
+     - the top's
+     - ``clk``
+     - 1,135 each
+     - west, east
+   * - 7
+     - the top's
+     - ``clk``
+     - 1,129
+     - west, east
+   * - 8
+     - the top's
+     - ``hclk``
+     - 343
+     - east, east
+   * - 9 + 8p + c, for even c
+     - chain c of partition p
+     - ``clk``
+     - 627
+     - west for p = 0 and 2, east for 1 and 3
+   * - 9 + 8p + c, for odd c
+     - chain c of partition p
+     - ``clk``
+     - 626
+     - as above
+
+That makes 41 chains and 29,465 flops, 5,012 in each partition, counted from
+the routed netlists. ``scan_en`` enters on the west edge. The order inside a
+chain follows placement and is read from the routed netlist. The kit's scan
+flop has only an inverting output, so the data invert at every flop. A chain
+of 627, 1,135, 1,129 or 343 flops returns your pattern inverted at
+``scan_out``, and a chain of 626 flops returns it as shifted in.
+
+Each mode holds ``scan_en`` constant, so its change between shift and capture
+is not timed. Change it only between 1 ns after and 2 ns before the rising
+edges of ``clk`` and ``hclk`` at the ports. On the routed top it reaches the
+last flop 1.0 ns after the port at SS, and a change at the block's mean clock
+arrival would miss hold by up to 12 ps at FF. Capture at speed is timed by
+``func``.
+
+Estimates
+---------
+
+The eight bank macros (``fakeram_256x128``) and the sixteen window macros
+(``fakeregfile_128x64``) have a typical timing view only. Every corner times
+them from it with a 10% derate, so the paths that touch them are estimates.
+None of the port figures above passes through a macro. The macros' power is
+stated, 3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
+characterized, so the power and drop figures are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from a clean checkout into
-``build/handoff/``, one folder a level, with a manifest of their sha256 and the
-commit. None of them is committed.
+Run ``make handoff`` after ``make signoff`` in the same checkout, so that the
+views come from the signed-off layouts. It rebuilds only what is out of date
+and writes one folder a level into ``build/handoff/``. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -205,29 +503,33 @@ commit. None of them is committed.
    * - View
      - Content
    * - GDS
-     - merged layout of the top with its four partitions
+     - merged layout of the top with its four partitions, and the partition's
+       own
    * - LEF
-     - abstract of ``tanana_xfr``, 371.52 x 185.76 um, with its pins,
-       obstructions over the whole die and supply pins on the M9 straps only
+     - abstract of each level, the top's with its supply pins on the M9
+       straps only and obstructions over the whole die
    * - Liberty
-     - timing model of ``tanana_xfr`` for ``func``, one file for each corner
-       (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own
-       without a driving cell on the ports
+     - timing model of each level for ``func``, one file for each corner (SS
+       at 0.63 V and 100 C, TT, FF), each written in a session of its own
+       without a driving cell on the ports. The top's gives the die's area.
    * - Netlist
-     - Verilog of the top and of the partition, with the scan chains
-       stitched
+     - Verilog of the top, which instantiates ``xfr_partition`` four times,
+       and of the partition, with the scan chains stitched
    * - SPEF
-     - parasitics of each level from the kit's one RC set, the partition's
-       read under each instance for flat timing
+     - parasitics of each level from the kit's one RC set. For flat timing,
+       read the partition's under each of its four instances.
    * - SDC
-     - constraints for ``func`` and ``shift``, with the clocks, the port
-       budgets above and every timing exception with its reason
+     - constraints of each level for ``func`` and ``shift``, with the clocks,
+       the port delays from the mean clock arrival, which the file's header
+       names, and every timing exception with its reason. The partition's
+       keeps, at each input, the top's cell that its budget ends at.
 
-What is not yet signed off
---------------------------
+``build/handoff/MANIFEST.txt`` gives the commit of the checkout, every
+tracked file that differs from it and every untracked file, and then the
+sha256 of each view.
 
-The block is not yet signed off. Both levels are routed, and the figures
-measured on them are in the README and the run records. Figures that rest on
-the memories' typical-only models are estimates. The port budgets in the
-section above are the specification's. What is open is listed in
-signoff/pending.
+Sign-off state
+--------------
+
+The sign-off state of the release, with the figures measured on it, is in
+the README.
