@@ -768,11 +768,12 @@ Scan
 
 Scan flops (``SDFH*``) replace every functional flop after the floorplan, and
 the chains are stitched by location after the first global placement. Chains
-never cross a level or a clock domain. Each partition has 8 chains, of about
-500 flops each, and the top has 8 chains on ``clk`` and 1 on ``hclk``. The top
-brings every partition chain out on its own ``scan_in`` and ``scan_out`` bit.
-In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns and the clock
-gates are held open through their test-enable pin, which ``scan_en`` drives.
+never cross a level or a clock domain. Each partition has 8 chains of 626 or
+627 flops, 5,012 in all, and the top has 8 chains on ``clk``, of 1,129 to
+1,135 flops, and 1 of 343 flops on ``hclk``. The top brings every partition
+chain out on its own ``scan_in`` and ``scan_out`` bit. In ``shift`` mode
+``scan_en`` is 1, both clocks run at 10 ns and the clock gates are held open
+through their test-enable pin, which ``scan_en`` drives.
 The reset synchronizers stay out of the chains, and no chain ends on a
 synchronizer's first stage.
 
@@ -833,33 +834,55 @@ The min budgets of 0 ps let data change at the mean clock edge. Hold across
 the boundary is checked in the flat timing of both levels at the fast corner,
 and the measured budgets set the min figures too.
 
-The measured budgets are written to ``constraints/xfr_partition_budgets.sdc``
-by ``make budgets``, and the partition's ``func`` constraints read them in
-place of the estimates. The same run writes, at each partition input, the
-top's driving cell and the load of the top's net beyond the pin, and at each
-output the top's load, in place of a ``BUFx4`` and 10 fF, together with the
-partition's sign-off port entries in ``signoff/xfr_partition.ports.toml``. The
-paths from ``rst_n`` to ``me_cmd_ready`` and ``me_access_ready`` run through
-the partition in one cycle of the top, so each is bounded as one path, from
-the top's driver at ``rst_n`` to the top's requirement at the output, rather
-than by the sum of an input and an output budget. The layout takes every least
-delay above 0 as 0, so that hold is repaired for scan shift too, while
-sign-off reads the measured figures. A budget is the
-time of the top's event at the partition pin, taken in the partition's own
-frame. The top's clock arrival at the partition's clock pin on that path is
-taken off, and so is what the partition's timing adds from its own side: the
-arrival at its reference register, which ``at_mean_arrival`` picks, with the
-port driver's delay for an input and the clock pessimism credit for an output.
-The partition timed alone then sees every boundary path as the top sees it,
-derates on the top's clock paths included. Each port gets the worst figure of
-the four partitions and of both corners. Between rounds the means of the
-budgets move by up to 28 ps and single ports by up to 136 ps, because the
-top's repair stops once a path meets its own constraint
-(runs/2026-12-21-partition-budgets). A microengine budget
-never falls below the top's 336 ps with its port buffer and wire, and its min
-never rises above the top's 0 ps with them, because the specification locks
-those figures at the top's ports. Ports that no path of the top reaches in
-functional mode keep their estimates.
+A measured budget is the time of the top's event at the partition pin, taken
+in the partition's own frame. The top's clock arrival at the partition's clock
+pin on that path is taken off, and so is what the partition's timing adds from
+its own side: the arrival at its reference register, which ``at_mean_arrival``
+picks near the partition's latency L, with the port driver's delay for an
+input and the clock pessimism credit for an output. The partition timed alone
+then sees every boundary path as the top sees it, derates on the top's clock
+paths included. Each port gets the worst figure of the four partitions and of
+both corners. A microengine budget never falls below the top's 336 ps with its
+port buffer and wire, and its min never rises above the top's 0 ps with them,
+because the specification locks those figures at the top's ports. Ports that
+no path of the top reaches in functional mode keep their estimates.
+
+``make budgets`` measures a round in two sessions, each with SS and FF loaded
+on extracted wires. ``scripts/partition_reference.tcl`` reads the routed
+partition and records the partition's term of every port, its reference
+register and the paths that run from an input straight to an output.
+``scripts/partition_budgets.tcl`` then reads the routed top, measures each
+partition pin against those terms and writes the round into
+``build/top/reports`` first, so that a failed check leaves the committed
+constraints as they were. Only then is the file copied to
+``constraints/xfr_partition_budgets.sdc``, which the partition's ``func``
+constraints read in place of the estimates. The same run writes, at each
+partition input, the top's driving cell and the load of the top's net beyond
+the pin, and at each output the top's load, in place of a ``BUFx4`` and
+10 fF, together with the partition's sign-off port entries in
+``signoff/xfr_partition.ports.toml``. The rule is in ``flow/top/top.mk``. The
+partition's constraints read the file that it writes, so you start each round
+by hand: take the budgets, rebuild the partition's back end and views, re-time
+the top on the new views, and measure again. ``scripts/budget_shift.py OLD
+NEW`` shows how far each figure moved between two rounds.
+
+The paths from ``rst_n`` to ``me_cmd_ready`` and ``me_access_ready`` run
+through the partition in one cycle of the top, so each is bounded as one
+path, from the top's driver at ``rst_n`` to the top's requirement at the
+output, rather than by the sum of an input and an output budget. The layout
+takes every least delay above 0 as 0, so that hold is repaired for scan shift
+too, while sign-off reads the measured figures.
+
+The budgets do not converge port by port, because a budget is the time that
+the top takes on a path, and the top's repair stops once a path meets its own
+constraint. From round 3 to round 4 the means moved by up to 28 ps and single
+budgets by up to 136 ps, most on ``pull_data`` and ``cmd_`` outputs, whose
+paths in the top have slack to spare (runs/2026-12-21-partition-budgets). The
+partition is built and signed off on round 3. Timed against round 4 without a
+rebuild, it meets ``func`` at both corners and misses hold in ``shift`` at FF
+by 4.4 ps on three ``push_data`` inputs, whose round-4 driver is stronger.
+Flat timing of both routed levels, which is what the budgets stand for,
+passes in both modes at SS and FF.
 
 Protocol models
 ---------------
