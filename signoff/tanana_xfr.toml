@@ -3,6 +3,11 @@ design = "designs/tanana_xfr.json"
 # The top holds four partitions and 26,000 cells of its own, so its tools get three times the time.
 patience = 3
 
+# Partition views
+# CI routes no partition, so its early run gives -D partition_views=build/partition, the placed abstract.
+[vars]
+partition_views = "build/partition/views"
+
 [files]
 synth = "build/top/synth/tanana_xfr.v"
 def = "build/top/final.def"
@@ -28,9 +33,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "xfr_partition"
-lef = "build/partition/views/xfr_partition.lef"
+lef = "$partition_views/xfr_partition.lef"
 gds = "build/partition/final.gds"
-lib = { slow = "build/partition/views/xfr_partition_SS.lib", typical = "build/partition/views/xfr_partition_TT.lib", fast = "build/partition/views/xfr_partition_FF.lib" }
+lib = { slow = "$partition_views/xfr_partition_SS.lib", typical = "$partition_views/xfr_partition_TT.lib", fast = "$partition_views/xfr_partition_FF.lib" }
 
 # scan ports in functional mode: the tester's pins, held to the ingress budget
 [[timing.port]]
