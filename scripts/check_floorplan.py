@@ -104,12 +104,12 @@ def statements(section_text):
             yield statement[1:].split()
 
 
-def read_def(path):
+def read_def(path, stage):
     if not os.path.isfile(path):
         raise CheckError(f"DEF {path} is missing")
     with open(path) as source:
         text = source.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    design = {"components": {}, "unplaced": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^\s*DIEAREA\s+(.*?);", text, re.M | re.S)
     if not units or not die:
@@ -137,6 +137,9 @@ def read_def(path):
     for words in statements(components):
         name, master = words[0], words[1]
         placed = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", " ".join(words))
+        if not placed and stage == "floorplan":
+            design["unplaced"][name] = master
+            continue
         if not placed:
             raise CheckError(f"component {name} is not placed")
         design["components"][name] = {
@@ -422,7 +425,7 @@ def check_partition(design, macros, settings, failures):
             failures.append(f"chain {index} has flops on {sorted(str(c) for c in chain['clocks'])}, not clk alone")
 
 
-def check_top(design, macros, settings, failures):
+def check_top(design, macros, settings, stage, failures):
     die = design["die"]
     components = design["components"]
 
@@ -494,6 +497,9 @@ def check_top(design, macros, settings, failures):
     check_layers(design, layer_number(TOP_SIGNAL_TOP), TOP_SUPPLY_LAYERS, failures)
 
     # Scan chains: the top's own by clock, then each partition's passed through
+    if stage == "floorplan":
+        print("scan chains: not traced, since they are stitched at placement")
+        return
     counts = settings["top_chain_counts"].split()
     clocks = []
     for clock, count in zip(counts[0::2], counts[1::2]):
@@ -526,12 +532,16 @@ def check_top(design, macros, settings, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a floorplan or placed level to the floorplan and scan targets.")
     parser.add_argument("--level", choices=["partition", "top"], required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
+    parser.add_argument("--stage", choices=["placed", "floorplan"], default="placed",
+                        help="floorplan, for the top alone: cells may be unplaced and scan chains are not traced")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the level at that stage")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the partition abstract")
     parser.add_argument("--settings", action="append", help="settings files, by default the flow's own")
     arguments = parser.parse_args()
+    if arguments.stage == "floorplan" and arguments.level != "top":
+        parser.error("the floorplan stage is checked at the top alone")
 
     settings_files = arguments.settings or (
         [os.path.join(REPOSITORY, "flow/settings.tcl")]
@@ -547,15 +557,24 @@ def main():
         macros = {}
         for lef in settings["cell_lefs"].split() + settings["macro_lefs"].split() + arguments.lef:
             read_lef(lef, macros)
-        print(f"checking {arguments.def_file} as the {arguments.level}")
-        design = read_def(arguments.def_file)
-        for component in design["components"].values():
-            if component["master"] not in macros:
-                raise CheckError(f"no LEF for {component['master']}")
+        print(f"checking {arguments.def_file} as the {arguments.level} at the {arguments.stage} stage")
+        design = read_def(arguments.def_file, arguments.stage)
+        masters = [component["master"] for component in design["components"].values()]
+        for master in masters + list(design["unplaced"].values()):
+            if master not in macros:
+                raise CheckError(f"no LEF for {master}")
+
+        # Macros placed at the floorplan
+        for name, master in design["unplaced"].items():
+            if macros[master]["class"] == "BLOCK":
+                raise CheckError(f"macro {name} is not placed")
+        if design["unplaced"]:
+            print(f"{len(design['unplaced'])} cells are not placed yet")
+
         if arguments.level == "partition":
             check_partition(design, macros, settings, failures)
         else:
-            check_top(design, macros, settings, failures)
+            check_top(design, macros, settings, arguments.stage, failures)
     except CheckError as error:
         print(f"FAIL: {error}")
         return 2
