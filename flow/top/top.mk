@@ -66,6 +66,37 @@ check-floorplan-top: $(TOP)/placed.def $(PARTITION_VIEW_FOLDER)/xfr_partition.le
 check-floorplan-partition: $(PARTITION)/placed.def
 	python3 scripts/check_floorplan.py --level partition --def $(PARTITION)/placed.def
 
+# Top floorplan on the placed partition's abstract
+# CI routes no partition, so it floorplans the top on the abstract and slow view that abstract-partition writes.
+# That floorplan has a folder of its own: in build/top it would replace the floorplan on the routed views, and
+# the next build there would redo every stage.
+TOP_ABSTRACT := $(BUILD)/top_abstract
+TOP_ABSTRACT_VIEWS := $(addprefix $(PARTITION)/,xfr_partition.lef xfr_partition_SS.lib)
+
+.PHONY: floorplan-top-abstract check-floorplan-top-abstract
+
+$(TOP_ABSTRACT)/synth/tanana_xfr.v: $(TOP_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_ABSTRACT)/stamps/floorplan: $(TOP_ABSTRACT)/synth/tanana_xfr.v $(TOP_ABSTRACT_VIEWS) $(TOP_SCRIPTS) \
+		flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl constraints/tanana_xfr.sdc $(SETTINGS)
+	$(stamp)
+
+$(TOP_ABSTRACT)/floorplan.odb $(TOP_ABSTRACT)/floorplan.def: private export PARTITION_VIEWS := $(PARTITION)
+$(TOP_ABSTRACT)/floorplan.odb $(TOP_ABSTRACT)/floorplan.def &: $(TOP_ABSTRACT)/stamps/floorplan
+	$(call run_stage,flow/top/floorplan.tcl,tanana_xfr on the placed partition abstract)
+	@grep '^Floorplan:' $(dir $@)logs/floorplan.log
+	@cmp -s $(dir $@)power_sources.toml signoff/tanana_xfr.bumps.toml || \
+		(echo "the bump feed points differ from signoff/tanana_xfr.bumps.toml"; exit 1)
+
+floorplan-top-abstract: $(TOP_ABSTRACT)/floorplan.def
+
+# Hold the top's floorplan to its targets, all but the scan chains, which are stitched at placement
+check-floorplan-top-abstract: $(TOP_ABSTRACT)/floorplan.def $(PARTITION)/xfr_partition.lef
+	python3 scripts/check_floorplan.py --level top --stage floorplan --def $(TOP_ABSTRACT)/floorplan.def \
+		--lef $(PARTITION)/xfr_partition.lef
+
 # Top clock tree, routing and GDS, against the partition's views with its clock tree
 
 PYTHON_EXE ?= python3
