@@ -99,11 +99,11 @@ picture-partition: $(PARTITION)/reports/placed.png
 clean-partition:
 	rm -rf $(PARTITION)
 
-# Top level, with the partition as a black box until its slow view exists
+# Top level, synthesized against the placed partition's slow view
 
 TOP := $(BUILD)/top
 TOP_NETLIST := $(TOP)/synth/tanana_xfr.v
-PARTITION_VIEW := $(wildcard $(PARTITION)/xfr_partition_SS.lib)
+PARTITION_VIEW := $(PARTITION)/xfr_partition_SS.lib
 
 $(TOP)/stamps/synth: $(RTL) tools/synth.tcl constraints/tanana_xfr.sdc $(SETTINGS) $(PARTITION_VIEW)
 	$(stamp)
