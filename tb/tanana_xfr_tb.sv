@@ -266,6 +266,7 @@ module tanana_xfr_tb;
   bit manual_wake [PARTITIONS][THREADS];
   logic [7:0] wake_log [PARTITIONS][64];
   logic cmd_ready_log [PARTITIONS][64];
+  logic access_ready_log [PARTITIONS][64];
   logic [31:0] operand_log [PARTITIONS][2][64];
   access_item last_probe;
 
@@ -1243,6 +1244,7 @@ module tanana_xfr_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       wake_log[p][cycle % 64] = me_wake[p];
       cmd_ready_log[p][cycle % 64] = me_cmd_ready[p];
+      access_ready_log[p][cycle % 64] = me_access_ready[p];
       operand_log[p][0][cycle % 64] = me_operand_a_data[p];
       operand_log[p][1][cycle % 64] = me_operand_b_data[p];
     end
@@ -2518,6 +2520,7 @@ module tanana_xfr_tb;
       directed_dr3();
       directed_dr4();
       directed_dr5();
+      directed_read_held_twice();
     end
     directed_turn = 2;
   end
@@ -2752,6 +2755,127 @@ module tanana_xfr_tb;
     run_pair(back, read);
     read_window_back(3, 1, 4, 16);
     egress_read('h10, 2, request);
+    quiesce();
+  endtask
+
+  // A window read whose row the push path writes at two edges in a row is held at both, and a read taken
+  // in the cycle before the first hold waits behind it and still returns its own word. Two one-beat reads
+  // into one row make the two edges, and the window reads are offered at five phases around them.
+  task automatic directed_read_held_twice();
+    int t = 3;
+    int row = 2;
+    int held_word = 4 * row + 1;
+    int next_word = 22;
+    int pass = 0;
+    int double_holds = 0;
+    note("held window reads: a push writes the row at two edges in a row, with the next read taken behind it");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      transfer fill;
+
+      // fill the whole window, so that both rows read are settled
+      for (int half = 0; half < 2; half++) begin
+        fill = new_transfer(0, p, t, 'h2800 + 'h80 * half, 8, 128 * half, 5);
+        fill.probe = 0;
+        run_transfer(fill);
+      end
+      operand_pin[p][0] = t * 16 + held_word;
+      set_mask(p, t, 16'h0080);
+
+      for (int phase = -2; phase <= 2; phase++) begin
+        int source = 'h2900 + 32 * pass;
+        transfer first = new_transfer(0, p, t, source, 1, 16 * row, 6);
+        transfer second = new_transfer(0, p, t, source + 16, 1, 16 * row, 7);
+        access_item held;
+        access_item next;
+        bit [31:0] old_word;
+        bit [31:0] first_word;
+        bit [31:0] second_word;
+        bit [31:0] next_expected;
+        bit [31:0] far_word;
+        longint first_edge;
+        longint second_edge;
+        longint start;
+        longint held_reach;
+        longint next_reach;
+        pass++;
+
+        // take the expected words from the model
+        for (int j = 0; j < 4; j++) begin
+          old_word[j*8 +: 8] = read_value[p][t][4 * held_word + j];
+          first_word[j*8 +: 8] = buffer_value[source + 4 + j];
+          second_word[j*8 +: 8] = buffer_value[source + 16 + 4 + j];
+          next_expected[j*8 +: 8] = read_value[p][t][4 * next_word + j];
+          far_word[j*8 +: 8] = read_value[p][t][4 * next_word + 128 + j];
+        end
+        if (old_word == first_word || old_word == second_word || first_word == second_word ||
+            next_expected == far_word)
+          fail("bench: held window reads: the words compared are not all different");
+
+        // queue two reads into one row, taken in consecutive cycles
+        first.probe = 0;
+        second.probe = 0;
+        command_queue[p].push_back(first);
+        command_queue[p].push_back(second);
+        while (!first.accepted)
+          @(posedge clk);
+        first_edge = first.accept_cycle + 8;
+        second_edge = first.accept_cycle + 9;
+
+        // offer the two window reads so that the first reaches the macro around the row's edges
+        start = first_edge - 2 + phase;
+        wait_until_cycle(start);
+        held = window_read(p, t, held_word);
+        next = window_read(p, t, next_word);
+        wait_response(next);
+        wait_transfer(second);
+        wait_cycles(2);
+        if (second.accept_cycle != first.accept_cycle + 1 || held.accept_cycle != start ||
+            next.accept_cycle != start + 1)
+          fail($sformatf("bench: held window reads: commands taken in cycles %0d and %0d, window reads in %0d and %0d, expected %0d, %0d, %0d and %0d",
+                         first.accept_cycle, second.accept_cycle, held.accept_cycle, next.accept_cycle,
+                         first.accept_cycle, first.accept_cycle + 1, start, start + 1));
+
+        // check both row edges on the operand port, and the wake after the second
+        if (second.done_cycle != second_edge + 1)
+          fail($sformatf("held window reads: the second read woke %0d cycles after its handshake, expected 9",
+                         second.done_cycle - second.accept_cycle));
+        if (operand_log[p][0][(first_edge - 1) % 64] !== old_word || operand_log[p][0][first_edge % 64] !== first_word ||
+            operand_log[p][0][second_edge % 64] !== second_word)
+          fail($sformatf("held window reads: operand word %0d of p%0d t%0d reads 0x%08h, 0x%08h, 0x%08h after edges %0d to %0d, expected 0x%08h, 0x%08h, 0x%08h",
+                         held_word, p, t, operand_log[p][0][(first_edge - 1) % 64], operand_log[p][0][first_edge % 64],
+                         operand_log[p][0][second_edge % 64], first_edge - 1, second_edge, old_word, first_word,
+                         second_word));
+
+        // apply the hold rule: held at each edge that writes the row, the next read one cycle behind
+        held_reach = start + 2;
+        while (held_reach == first_edge || held_reach == second_edge)
+          held_reach++;
+        next_reach = (held_reach + 1 > start + 3) ? held_reach + 1 : start + 3;
+        if (held_reach - (start + 2) == 2)
+          double_holds++;
+        if (held.response_cycle != held_reach + 1 || next.response_cycle != next_reach + 1)
+          fail($sformatf("held window reads: phase %0d on p%0d: reads returned in cycles %0d and %0d, expected %0d and %0d",
+                         phase, p, held.response_cycle, next.response_cycle, held_reach + 1, next_reach + 1));
+        if (held.response !== ((held_reach < first_edge) ? old_word : second_word))
+          fail($sformatf("held window reads: phase %0d on p%0d: word %0d read 0x%08h, expected 0x%08h (old 0x%08h, first push 0x%08h)",
+                         phase, p, held_word, held.response, (held_reach < first_edge) ? old_word : second_word,
+                         old_word, first_word));
+        if (next.response !== next_expected)
+          fail($sformatf("held window reads: phase %0d on p%0d: word %0d taken behind the held read returned 0x%08h, expected 0x%08h",
+                         phase, p, next_word, next.response, next_expected));
+        for (longint c = start; c <= next_reach + 1; c++)
+          if (access_ready_log[p][c % 64] !== !(c >= start + 2 && c < held_reach))
+            fail($sformatf("held window reads: phase %0d on p%0d: me_access_ready is %b in cycle %0d, %0d after the first window read",
+                           phase, p, access_ready_log[p][c % 64], c, c - start));
+        clear_bits(p, t, 16'h00C0);
+      end
+      operand_pin[p][0] = -1;
+      set_mask(p, t, 16'h0000);
+    end
+    note($sformatf("held window reads: %0d of %0d passes held a read at two edges with the next read behind it",
+                   double_holds, pass));
+    if (double_holds != PARTITIONS)
+      fail("bench: held window reads: not every partition saw a read held at two edges");
     quiesce();
   endtask
 
