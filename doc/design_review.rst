@@ -232,7 +232,8 @@ been run and passed, with the record named.
        the specification states that accesses to different bytes never
        disturb each other.
      - The ``directed`` case R2-5 of both collisions on other bytes of the row,
-       and the RTL assertions ``read_window_row_free`` and
+       its held-read case of a read held at two edges in a row with the next
+       read behind it, and the RTL assertions ``read_window_row_free`` and
        ``write_window_row_free`` in ``xfr_partition``.
      - written
    * - L-1
