@@ -393,3 +393,13 @@ out the tap cells.
      - \-
      - \-
      - `closing build <2026-12-21-closure.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - sign-off, first release run, top synthesized without the partition's view, failed in clocks, electrical and record
+     - +12.9
+     - 0
+     - +7.8
+     - 0 tracks
+     - 0
+     - 8,917
+     - `first release run <2026-12-21-release-first.rst>`_
