@@ -403,3 +403,33 @@ out the tap cells.
      - 0
      - 8,917
      - `first release run <2026-12-21-release-first.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - sign-off, release run (``make signoff`` from a fresh clone), SIGNOFF PASS, and PASS at the release bars
+     - +32.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 3,576
+     - `release run <2026-12-21-release.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - sign-off, release run (``make signoff`` from a fresh clone), SIGNOFF PASS, and PASS at the release bars
+     - +16.2
+     - 0
+     - +7.6
+     - 0 tracks
+     - 0
+     - 8,066
+     - `release run <2026-12-21-release.rst>`_
+   * - 2026-12-21
+     - flat, both levels
+     - release run, func and shift at SS and FF
+     - +17.3
+     - 0
+     - +8.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `release run <2026-12-21-release.rst>`_
