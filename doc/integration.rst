@@ -152,7 +152,7 @@ the mean is the one that the hand-off SDC names.
      - 93.4
      - 98.5
 
-The flat clock report of the closing build, with a ``BUFx4_ASAP7_75t_R``
+The flat clock report of the release run, with a ``BUFx4_ASAP7_75t_R``
 driving the port, reads the latest ``clk`` arrival at 404.6 ps and a spread of
 92.9 ps at SS (275.1 ps and 67.6 ps at FF).
 
@@ -206,9 +206,9 @@ hand-off SDC keeps the loads and leaves the drivers to you.
 
 The tables below give the worst figure of each port group in the Liberty
 views, relative to the clock edge at the port, with a sharp clock edge, a
-20 ps transition on each input and 10 fF on each output. The views were
-written by ``make handoff`` at commit 36a06c7 from the routed top of the
-closing build (layout inputs of commit 5f08c4c). The last two columns count
+20 ps transition on each input and 10 fF on each output. They are read from
+the views of the release run (``make signoff`` at commit b13e721, see the
+README). The last two columns count
 the same figures from the mean arrival, less the 25 ps and 8 ps of
 uncertainty, so that they compare directly with the budgets. An input may
 arrive that long after the mean edge at SS, and may change that long before
