@@ -15,9 +15,10 @@ PARTITION_RTL := $(addprefix rtl/,xfr_partition.sv xfr_command_input.sv xfr_outs
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 
 # Rewrite a stamp only when the sha256 of its prerequisites changes, so that later stages run again only on new content
+# The paths are taken from the checkout's root, so that a build folder moved to another checkout keeps its stamps.
 define stamp
 @mkdir -p $(dir $@)
-@sha256sum $^ > $@.new
+@sha256sum $(patsubst $(CURDIR)/%,%,$^) > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
