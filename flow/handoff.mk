@@ -46,8 +46,9 @@ $(HANDOFF_PARTITION)/xfr_partition.lef: $(PARTITION_ROUTED_VIEWS)/xfr_partition.
 $(HANDOFF_PARTITION)/xfr_partition_%.lib: $(PARTITION_ROUTED_VIEWS)/xfr_partition_%.lib
 	$(copy_view)
 
+# The budgets go by their full path, as in the partition's stages, so that make budgets is not called from here
 $(HANDOFF_PARTITION)/xfr_partition_%.sdc: $(PARTITION)/final.odb $(PARTITION)/final.spef flow/handoff_sdc.tcl \
-		flow/partition/corners.tcl constraints/xfr_partition.sdc $(SETTINGS)
+		flow/partition/corners.tcl constraints/xfr_partition.sdc $(CURDIR)/constraints/xfr_partition_budgets.sdc $(SETTINGS)
 	$(call write_handoff_sdc,partition,$(PARTITION))
 
 handoff-partition: $(HANDOFF_PARTITION_FILES)
