@@ -189,6 +189,11 @@ Hand-off
 ``make handoff`` wrote the 18 views of both levels and the manifest, which
 names commit b13e721 and lists no changed or untracked file.
 
+After the clone was brought to commit 1a72059, whose later commits change
+the stamps' path form and the hand-off rules,
+``make gds-partition views-partition gds-top handoff`` rebuilt nothing but
+the manifest.
+
 Against the README
 ------------------
 

@@ -32,7 +32,8 @@ checks, flat timing in both modes at SS and FF, clock report and hand-off
 views passed too. `signoff run --release` on the same layouts, with the
 locked limits compared, gave SIGNOFF PASS at the partition (29 checks) and at
 the top (30 checks). The commits after b13e721 change no layout input,
-constraint or sign-off setting.
+constraint or sign-off setting, and make at this commit rebuilds nothing in
+the release run's build.
 
 One item stays open in [signoff/pending](signoff/pending): the partition's
 port budgets, measured on the routed top, have not converged port by port.
@@ -83,7 +84,7 @@ characterized.
 | Channels between partitions | <= 8 um | 7.236 um | release run, floorplan check |
 | Global route at the inner banks | no overflow | 0 overflow; 1,175 nets west, 1,022 east | release run, `reports/cut_nets.txt` |
 | Cells (estimates) | 24,000 a partition, 16,000 top | 19,650 a partition and 26,490 top at synthesis; 22,915 a partition and 53,763 top routed, 27,130 of the top's buffers | release run, `make buffer-report` |
-| CI time | about 20 min | 6 min 37 s (`bash .ci/run` in a fresh clone, empty HOME, at commit c2b2692, with a top sign-off running beside it) | `make test` |
+| CI time | about 20 min | 4 min 16 s, 11 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit 66dc3cf, machine otherwise idle) | `make test` |
 
 ## Done
 
@@ -96,7 +97,7 @@ clock report over both levels, the partition closed to the port budgets
 measured on the routed top, the own scan shift, reset, cell-share, floorplan
 and static drop checks, equivalence of the placed partition with its RTL, the
 buffer census of the top, the hand-off views with their integration notes,
-and a CI of about 7 minutes that routes nothing.
+and a CI of about 4 minutes that routes nothing.
 
 ## Open items
 
@@ -151,9 +152,7 @@ sign-off, and each is stated where it matters.
 - The hand-off Liberty views time `func` only, and have no arc from `rst_n`
   or `hresetn` to the outputs that they force without a clock edge. The
   integration notes give those times, measured by hand. The partition's
-  Liberty gives its cell area, not its outline. The hand-off SDC of the
-  partition is not rebuilt when only the budgets change, and the manifest
-  does not name the layout build that the views come from.
+  Liberty gives its cell area, not its outline.
 - `scan_en` is held constant in each mode, so its change is not timed. The
   integration notes give the window in which it may change.
 - A window write can never be held at two edges in a row from the top's
@@ -164,8 +163,6 @@ sign-off, and each is stated where it matters.
   change that breaks the top's placement, scan stitching or placement log is
   found by `make signoff`. At the floorplan the keep-out check sees only tap
   cells, because the macro halos are not written to the DEF.
-- Make's stamps hash the budgets file by its absolute path, so a build folder
-  copied to a checkout at another path redoes the partition.
 - Sign-off's top `ir` check leaves the partitions' power out, without an
   error, when the partition's own report is missing or stale, and then reads
   about 0.7%. `make signoff` signs the partition off first.
