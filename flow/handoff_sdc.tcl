@@ -180,18 +180,81 @@ if {$port_drivers} {
     lappend header "# No port has a driving cell: set your own at every input, the clocks included."
 }
 
-set channel [open $sdc_file w]
-puts $channel [join $header "\n"]
-puts $channel $text
-puts $channel "###############################################################################"
-puts $channel "# Timing exceptions, each with its reason"
-puts $channel "###############################################################################"
+set exception_lines {}
+lappend exception_lines "###############################################################################"
+lappend exception_lines "# Timing exceptions, each with its reason"
+lappend exception_lines "###############################################################################"
 foreach exception $exceptions {
     lassign $exception reason command
     foreach line [split $reason "\n"] {
-        puts $channel "# $line"
+        lappend exception_lines "# $line"
     }
-    puts $channel $command
+    lappend exception_lines $command
 }
+set channel [open $sdc_file w]
+puts $channel [join $header "\n"]
+puts $channel $text
+puts $channel [join $exception_lines "\n"]
 close $channel
 puts "Hand-off constraints: $sdc_file, [llength $exceptions] exceptions with their reasons"
+
+# Write the constraints of this mode for the block's views, one file a corner
+# A view has no register pins, so each port delay counts from the clock edge at the block's clock port,
+# moved by the reference register's arrival at that corner as the timer takes it: an input launches at the
+# late arrival for -max and the early one for -min, and an output is captured at the early arrival for
+# -max and the late one for -min. The derates are left out, because the view's arcs already hold them.
+set statement_pattern {^(set_(?:input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+foreach corner {SS FF} {
+    set arrivals [dict create]
+    set corner_lines {}
+    set moved 0
+    foreach line [split $text "\n"] {
+        if {[string match "set_timing_derate *" $line]} {
+            continue
+        }
+        if {[string match "*-reference_pin*" $line]} {
+            if {![regexp $statement_pattern $line -> command delay middle pin rest]} {
+                error "cannot read the reference pin of: $line"
+            }
+            if {![dict exists $arrivals $pin]} {
+                with_output_to_variable arrival_text { report_arrival -scene $corner -digits 6 [get_pins $pin] }
+                if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $arrival_text -> early late]} {
+                    error "no rising clock arrival at $pin at $corner: $arrival_text"
+                }
+                dict set arrivals $pin [list $early $late]
+            }
+            lassign [dict get $arrivals $pin] early late
+            set side [expr {[string match "* -max *" " $middle "] ? "max" : [string match "* -min *" " $middle "] ? "min" : ""}]
+            if {$side eq ""} {
+                error "a reference pin delay without -min or -max: $line"
+            }
+            if {$command eq "set_input_delay"} {
+                set shift [expr {$side eq "max" ? $late : $early}]
+            } else {
+                set shift [expr {$side eq "max" ? -$early : -$late}]
+            }
+            set line "$command [format %.6f [expr {$delay + $shift}]] $middle $rest"
+            incr moved
+        }
+        lappend corner_lines $line
+    }
+    set corner_header {}
+    foreach line $header {
+        if {[string match "*-reference_pin*" $line]} {
+            lappend corner_header "# For the block's views at $corner: port delays count from the clock edge at the block's clock port."
+            dict for {pin times} $arrivals {
+                lappend corner_header [format "# They are moved by the arrival at %s, %.1f ps early and %.1f ps late." $pin {*}$times]
+            }
+            lappend corner_header "# The view's arcs hold the block's derates, so none is set here."
+        } else {
+            lappend corner_header $line
+        }
+    }
+    set corner_file [file rootname $sdc_file]_$corner.sdc
+    set channel [open $corner_file w]
+    puts $channel [join $corner_header "\n"]
+    puts $channel [join $corner_lines "\n"]
+    puts $channel [join $exception_lines "\n"]
+    close $channel
+    puts "Hand-off constraints: $corner_file, $moved port delays counted from the clock port"
+}

@@ -26,7 +26,7 @@ step() {
 }
 
 # Partition to GDS and its views, then its sign-off
-step layout-partition make gds-partition views-partition
+step layout-partition make gds-partition views-partition handoff-views-partition
 step signoff-partition signoff run signoff/xfr_partition.toml -j 4 --out "$out/xfr_partition"
 
 # Top to GDS, then its sign-off

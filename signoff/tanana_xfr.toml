@@ -3,10 +3,10 @@ design = "designs/tanana_xfr.json"
 # The top holds four partitions and 26,000 cells of its own, so its tools get three times the time.
 patience = 3
 
-# Partition views
+# Partition views, those handed off, which time both modes and give the outline's area
 # CI routes no partition, so its early run gives -D partition_views=build/partition, the placed abstract.
 [vars]
-partition_views = "build/partition/views"
+partition_views = "build/partition/handoff_views"
 
 [files]
 synth = "build/top/synth/tanana_xfr.v"

@@ -3,50 +3,43 @@
 set corner $::env(CORNER)
 source flow/libraries.tcl
 source flow/top/settings.tcl
+source flow/view_edits.tcl
 set results $::env(RESULTS)
 
-# Read the partition's view of this corner
+# Read the partition's hand-off view of this corner
 # PARTITION_VIEWS may name another folder of views.
-set partition_views build/partition/views
+set partition_views build/partition/handoff_views
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
 read_liberty $partition_views/xfr_partition_$corner.lib
 read_db $results/final.odb
 
-# Read the constraints of the built tree without port drivers
-# A driver on the clock port would be counted into every arc of the view.
+# Read the constraints of the built tree without port drivers, and with scan_en left free
+# A driver on the clock port would be counted into every arc of the view. With scan_en free, one view
+# serves both modes: the scan paths keep their arcs, scan_en gets its own, and the functional arcs are
+# those of func, since an arc does not depend on the period.
 set mode func
 set port_drivers 0
 set clock_tree_built 1
+set scan_enable_free 1
 read_sdc constraints/tanana_xfr.sdc
 
 # Time the extracted wires
 read_spef $results/final.spef
 
-# Write this corner's timing view, and the layout view once
+# Write this corner's timing view with the die's area
 set views $results/views
 file mkdir $views
-write_timing_model -library_name tanana_xfr_$corner $views/tanana_xfr_$corner.lib
-
-# Give the cell the die's area
-# The model's area is the sum of the cells inside, about half the die, and the chip counts a hard block by its outline.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set microns [$block getDbUnitsPerMicron]
-set die_area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
 set view_file $views/tanana_xfr_$corner.lib
-set channel [open $view_file]
-set view_text [read $channel]
-close $channel
-if {![regsub -line {^(\s*area : )[0-9.]+;} $view_text "\\1[format %.3f $die_area];" view_text]} {
-    error "no area in $view_file"
-}
-set channel [open $view_file w]
-puts -nonewline $channel $view_text
-close $channel
-unset view_text
-puts "Views: area of tanana_xfr_$corner set to the die's [format %.3f $die_area] um2"
+write_timing_model -library_name tanana_xfr_$corner $view_file
+set_outline_area $view_file
+
+# Write a second model with the synchronizers' clear arcs timed
+# The reset-to-output arcs are taken from it into the view. The view itself is written without them,
+# so that its clocked arcs do not run through a synchronizer's asynchronous clear.
+set sta_preset_clear_arcs_enabled 1
+write_timing_model -library_name tanana_xfr_$corner $results/reset_model_$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/tanana_xfr.lef
