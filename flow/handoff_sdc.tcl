@@ -202,14 +202,15 @@ puts "Hand-off constraints: $sdc_file, [llength $exceptions] exceptions with the
 # A view has no register pins, so each port delay counts from the clock edge at the block's clock port,
 # moved by the reference register's arrival at that corner as the timer takes it: an input launches at the
 # late arrival for -max and the early one for -min, and an output is captured at the early arrival for
-# -max and the late one for -min. The derates are left out, because the view's arcs already hold them.
+# -max and the late one for -min. The macros' own derates are left out, since the views hold no macro:
+# the views' checks hold every derate already, and their delay arcs take the cells' derates that stay.
 set statement_pattern {^(set_(?:input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 foreach corner {SS FF} {
     set arrivals [dict create]
     set corner_lines {}
     set moved 0
     foreach line [split $text "\n"] {
-        if {[string match "set_timing_derate *" $line]} {
+        if {[string match "set_timing_derate *get_lib_cells*" $line]} {
             continue
         }
         if {[string match "*-reference_pin*" $line]} {
@@ -245,7 +246,7 @@ foreach corner {SS FF} {
             dict for {pin times} $arrivals {
                 lappend corner_header [format "# They are moved by the arrival at %s, %.1f ps early and %.1f ps late." $pin {*}$times]
             }
-            lappend corner_header "# The view's arcs hold the block's derates, so none is set here."
+            lappend corner_header "# The views' checks hold the block's derates, and their delay arcs none, so the cells' derates stay."
         } else {
             lappend corner_header $line
         }
