@@ -433,3 +433,13 @@ out the tap cells.
      - \-
      - \-
      - `release run <2026-12-21-release.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - own static drop check, both rails with the partition's own drop, point model 4.61% and spread model 2.01% (limit 6%), partition 3 at full rate 6.31% (fail)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `supply across both rails <2026-12-21-supply-both-rails.rst>`_

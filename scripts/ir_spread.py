@@ -58,6 +58,40 @@ def read_partition_figure(path, name):
     return float(value)
 
 
+def read_partition_drops(path):
+    """Return the partition's own worst drop on each net, in % of the supply, from its sign-off report.
+
+    Sign-off writes each net's drop only as the text of its ir item ("0.42129 % (at most 0.5), ..."),
+    and the worse of the two as the figure ir_drop_pct. Both are read, and they must agree, so that a
+    report of another form fails here instead of giving a wrong figure.
+    """
+    try:
+        report = json.loads(path.read_text())
+        items = report["checks"]["ir"]["items"]
+    except (ValueError, KeyError, TypeError):
+        raise CannotRun(f"partition report {path} has no ir check")
+    if not isinstance(items, list):
+        raise CannotRun(f"partition report {path} has no ir check")
+    drops = {}
+    for net in NETS:
+        found = [item for item in items if isinstance(item, dict) and item.get("name") == f"drop/{net}"]
+        if len(found) != 1:
+            raise CannotRun(f"partition report {path} has {len(found)} ir items drop/{net}, not one")
+        item = found[0]
+        match = re.match(r"\s*(\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) %", str(item.get("text", "")))
+        if item.get("status") not in ("pass", "fail") or not match:
+            raise CannotRun(f"partition report {path} gives no drop for {net}: {item.get('status')} "
+                            f"{item.get('text')!r}")
+        drops[net] = float(match[1])
+    figure = report.get("figures", {}).get("ir_drop_pct") if isinstance(report.get("figures"), dict) else None
+    if not isinstance(figure, (int, float)):
+        raise CannotRun(f"partition report {path} has no figures.ir_drop_pct")
+    if abs(figure - max(drops.values())) > 1e-4 * max(figure, 1e-3):
+        raise CannotRun(f"partition report {path} gives ir_drop_pct {figure!r}, but drops of "
+                        f"{drops['VDD']} % on VDD and {drops['VSS']} % on VSS")
+    return drops
+
+
 def full_rate_power(partition_mw, macro_total_mw, macro_count, macro_mw, ratio):
     """Return the partition's power and each window macro's power with its activity times ratio.
 
@@ -117,6 +151,9 @@ def main():
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=2.5)
+    parser.add_argument("--sum-limit-pct", type=float, default=6.0,
+                        help="both nets' drops, top and partition, at one point: 3%% a net")
+    parser.add_argument("--bump-volts", type=float, default=0.672, help="VDD minus VSS at the bumps")
     parser.add_argument("--logic-mw", type=float, default=44.1, help="top's own cells, shared by cell area")
     parser.add_argument("--bank-mw", type=float, default=6.0)
     parser.add_argument("--macro-mw", type=float, default=3.0, help="each window macro of a partition")
@@ -138,6 +175,7 @@ def main():
             if not arguments.full_rate_ratio >= 1:
                 raise CannotRun(f"--full-rate-ratio {arguments.full_rate_ratio} is below 1")
             macro_total_mw = read_partition_figure(arguments.partition_report, "macro_power_mw")
+        own_drops = read_partition_drops(arguments.partition_report)
         for path in (arguments.top, arguments.partition):
             if not path.is_file():
                 raise CannotRun(f"database {path} is missing")
@@ -153,6 +191,8 @@ def main():
                     file.write(f"{net} {layer} {x} {y}\n")
         print(f"IR spread: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points from {arguments.bumps}")
         print(f"IR spread: {partition_mw:.2f} mW a partition from {arguments.partition_report}")
+        print(f"IR spread: the partition's own drop {own_drops['VDD']:.3f}% VDD and {own_drops['VSS']:.3f}% VSS "
+              f"from the same report")
         # A report of an older partition layout still gives a power, so it is only noted.
         for name in stale_layouts(arguments.partition_report):
             print(f"IR spread: note: the partition report was made on another {name}")
@@ -185,6 +225,15 @@ def main():
             print(f"IR spread: {arguments.full_rate} at {arguments.full_rate_ratio:g} times the workload's rate: "
                   f"{fixed_mw:.2f} mW of macro clock pins and leakage stay, {active_mw:.2f} mW of activity scale, "
                   f"{full_mw:.2f} mW in all ({full_mw / partition_mw:.3f} times)")
+
+        # Scale the full-rate partition's own drop with its power
+        # Its sign-off ran at the workload only. The drop inside it is resistive, so it grows with the current.
+        own_drops_of = {}
+        if full_rate:
+            scale = full_rate[1] / partition_mw
+            own_drops_of[full_rate[0]] = {net: drop * scale for net, drop in own_drops.items()}
+            print(f"IR spread: {full_rate[0]}'s own drop taken as {own_drops_of[full_rate[0]]['VDD']:.3f}% VDD and "
+                  f"{own_drops_of[full_rate[0]]['VSS']:.3f}% VSS, {scale:.3f} times the report's")
         print("IR spread: solving the point and spread cases on both nets")
         log = run_layout(layout, ROOT / "scripts" / "ir_spread.tcl", folder / "ir_spread.log", environment)
         for line in log.splitlines():
@@ -205,15 +254,22 @@ def main():
 
     # Judge each case and rail
     limit_mv = arguments.limit_pct / 100 * arguments.supply * 1000
+    sum_limit_mv = arguments.sum_limit_pct / 100 * arguments.supply * 1000
     failures = []
     lines = [f"Top static drop, limit {arguments.limit_pct}% of {arguments.supply} V ({limit_mv:.1f} mV)",
+             f"Both nets at one point, top and partition, limit {arguments.sum_limit_pct}% of {arguments.supply} V "
+             f"({sum_limit_mv:.1f} mV), for {arguments.bump_volts:.3f} V from VDD to VSS at the bumps",
              f"Partition {partition_mw:.2f} mW, window macros {arguments.macro_mw} mW each, "
-             f"top cells {arguments.logic_mw} mW by area, banks {arguments.bank_mw} mW each"]
+             f"top cells {arguments.logic_mw} mW by area, banks {arguments.bank_mw} mW each",
+             f"Partition's own drop {own_drops['VDD']:.3f}% VDD and {own_drops['VSS']:.3f}% VSS, its worst anywhere "
+             f"inside it in its sign-off, added at every tap of that partition"]
     if full_rate:
         name, full_mw, full_macro_mw, fixed_mw, active_mw = full_rate
         lines.append(f"Full rate: {name} at {arguments.full_rate_ratio:g} times the workload's header rate, "
                      f"{full_mw:.2f} mW ({fixed_mw:.2f} mW fixed, {active_mw:.2f} mW of activity scaled), "
-                     f"window macros {full_macro_mw:.2f} mW each, its sequencer's cells scaled alike")
+                     f"window macros {full_macro_mw:.2f} mW each, its sequencer's cells scaled alike, "
+                     f"own drop {own_drops_of[name]['VDD']:.3f}% VDD and {own_drops_of[name]['VSS']:.3f}% VSS "
+                     f"scaled with its power")
     lines.append("")
     for case in CASES:
         for net in NETS:
@@ -267,6 +323,41 @@ def main():
                 mean = sum(bank_drops) / len(bank_drops) * 1000
                 lines.append(f"         {bank}: pins worst {worst:5.2f} mV {worst / 10 / arguments.supply:5.2f}%, "
                              f"mean {mean:5.2f} mV over {len(bank_drops)} points")
+
+        # Add both nets' drops at each instance, with its partition's own drop
+        # A cell sees VDD minus VSS, so the two nets' drops add. The partition's own worst drop is added at
+        # every tap of it, which bounds the drop inside it from above.
+        top_drops = {net: {} for net in NETS}
+        for net in NETS:
+            for name, x, y, voltage in voltages[(case, net)]:
+                drop = (arguments.supply - voltage) if net == "VDD" else voltage
+                if name not in probes and drop >= top_drops[net].get(name, (-1.0,))[0]:
+                    top_drops[net][name] = (drop, x, y)
+        sums = []
+        for name in top_drops["VDD"].keys() & top_drops["VSS"].keys():
+            partition = taps[name]["partition"] if name in taps else None
+            own = own_drops_of.get(partition, own_drops) if partition else {"VDD": 0.0, "VSS": 0.0}
+            top = {net: top_drops[net][name][0] / arguments.supply * 100 for net in NETS}
+            sums.append((top["VDD"] + top["VSS"] + own["VDD"] + own["VSS"], name, partition, top, own))
+        if not sums:
+            print(f"IR spread: FAIL: {case} has no instance with voltages on both nets")
+            return 2
+        total, name, partition, top, own = max(sums, key=lambda entry: entry[0])
+        if partition:
+            tap = taps[name]
+            where = f"{tap['kind']} tap of {partition} row {tap['row']} ({float(tap['x']):.2f}, {float(tap['y']):.2f})"
+        else:
+            _, x, y = top_drops["VDD"][name]
+            where = f"cell {name} ({x:.2f}, {y:.2f})"
+        cell_volts = arguments.bump_volts - total / 100 * arguments.supply
+        verdict = "FAIL" if total > arguments.sum_limit_pct else "pass"
+        summary = (f"IR spread: {case} model, both rails at {where}: VDD {top['VDD']:.2f}% + VSS {top['VSS']:.2f}% (top) "
+                   f"+ partition {own['VDD']:.2f}% + {own['VSS']:.2f}% = {total:.2f}% of {arguments.supply} V, "
+                   f"cells see at least {cell_volts:.3f} V for {arguments.bump_volts:.3f} V at the bumps: {verdict}")
+        lines.append(summary)
+        if verdict == "FAIL":
+            failures.append(f"{case} model, both rails, {total:.2f}% ({total / 100 * arguments.supply * 1000:.2f} mV) "
+                            f"at {where} is over {arguments.sum_limit_pct}% ({sum_limit_mv:.1f} mV)")
         lines.append("")
     lines.append(f"Run time {time.monotonic() - started:.0f} s")
     (folder / "report.txt").write_text("\n".join(lines) + "\n")

@@ -1,5 +1,6 @@
 # Top static drop check tests
 
+import json
 import subprocess
 from pathlib import Path
 
@@ -41,6 +42,40 @@ def test_ir_spread_fails_on_missing_partition_power(tmp_path):
     assert "has no figures.power_mw" in result.stdout
 
 
+# Partition reports whose own drop cannot be read, each with the message it must give
+UNREAD_DROPS = {
+    "no ir check": ({"figures": {"power_mw": 41.50}}, "has no ir check"),
+    "no figure": ({"figures": {"power_mw": 41.50}, "checks": {"ir": {"items": [
+        {"name": "drop/VDD", "status": "pass", "text": "0.42129 % (at most 0.5), 2.95 mV at u_macro (1, 2)"},
+        {"name": "drop/VSS", "status": "pass", "text": "0.41657 % (at most 0.5), 2.92 mV at u_macro (1, 2)"}]}}},
+        "has no figures.ir_drop_pct"),
+    "unmeasured": ({"figures": {"power_mw": 41.50}, "checks": {"ir": {"items": [
+        {"name": "drop/VDD", "status": "pass", "text": "0.42129 % (at most 0.5), 2.95 mV at u_macro (1, 2)"},
+        {"name": "drop/VSS", "status": "error", "text": "no value was measured (got None)"}]}}},
+        "gives no drop for VSS"),
+    "unparsed": ({"figures": {"power_mw": 41.50, "ir_drop_pct": 0.42129}, "checks": {"ir": {"items": [
+        {"name": "drop/VDD", "status": "pass", "text": "0.42129 % (at most 0.5), 2.95 mV at u_macro (1, 2)"},
+        {"name": "drop/VSS", "status": "pass", "text": "drop 0.41657 % (at most 0.5)"}]}}},
+        "gives no drop for VSS"),
+    "disagreeing": ({"figures": {"power_mw": 41.50, "ir_drop_pct": 0.9}, "checks": {"ir": {"items": [
+        {"name": "drop/VDD", "status": "pass", "text": "0.42129 % (at most 0.5), 2.95 mV at u_macro (1, 2)"},
+        {"name": "drop/VSS", "status": "pass", "text": "0.41657 % (at most 0.5), 2.92 mV at u_macro (1, 2)"}]}}},
+        "gives ir_drop_pct 0.9, but drops of 0.42129 % on VDD and 0.41657 % on VSS"),
+}
+
+
+@pytest.mark.parametrize("case", sorted(UNREAD_DROPS))
+def test_ir_spread_fails_on_unread_partition_drop(tmp_path, case):
+    content, message = UNREAD_DROPS[case]
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps(content))
+    result = check(tmp_path, partition_report=report)
+    assert result.returncode != 0
+    assert "IR spread: FAIL: partition report" in result.stdout
+    assert message in result.stdout
+    assert "IR spread: PASS" not in result.stdout
+
+
 def test_ir_spread_fails_on_missing_database(tmp_path):
     result = check(tmp_path, top=tmp_path / "absent.odb", partition_report=CASES / "ir_partition_report_hot.json")
     assert result.returncode != 0
@@ -55,6 +90,22 @@ def test_ir_spread_fails_on_four_times_the_partition_current(tmp_path):
     assert "IR spread: 166.43 mW a partition" in result.stdout
     assert "IR spread: FAIL: point model VDD drop" in result.stdout
     assert "IR spread: FAIL: spread model VSS drop" in result.stdout
+    assert "IR spread: FAIL: point model, both rails" in result.stdout
+    assert "IR spread: PASS" not in result.stdout
+
+
+# The partition's own drop of 1.4% and 1.38% stands for a partition grid that lost straps. The top's drop on
+# each net stays within its own limit, and only the sum of both nets, top and partition, is over.
+@pytest.mark.skipif(not (ROUTED_TOP.is_file() and PARTITION.is_file()), reason="no routed top in build/")
+def test_ir_spread_fails_on_both_rails_with_a_weak_partition_grid(tmp_path):
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_weak_grid.json")
+    assert result.returncode != 0
+    assert "IR spread: the partition's own drop 1.400% VDD and 1.380% VSS" in result.stdout
+    assert "IR spread: point model, both rails at" in result.stdout
+    assert "+ partition 1.40% + 1.38% =" in result.stdout
+    assert "IR spread: FAIL: point model, both rails" in result.stdout
+    failures = [line for line in result.stdout.splitlines() if line.startswith("IR spread: FAIL")]
+    assert failures and all("both rails" in line for line in failures)
     assert "IR spread: PASS" not in result.stdout
 
 
