@@ -195,3 +195,9 @@ handoff: $(HANDOFF_PARTITION_FILES) $(HANDOFF_TOP_FILES) check-views
 	} > $(HANDOFF)/MANIFEST.txt.new
 	@mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
 	@cat $(HANDOFF)/MANIFEST.txt
+
+# Compare this build's routed layouts with another build's, for example that of an earlier release
+.PHONY: compare-layouts
+compare-layouts:
+	@test -n "$(COMPARE_REFERENCE)" || { echo "Layout comparison: FAIL: give COMPARE_REFERENCE, a build folder"; exit 1; }
+	python3 scripts/compare_layouts.py $(COMPARE_REFERENCE) $(BUILD)
