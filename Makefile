@@ -125,6 +125,7 @@ clean-top:
 -include flow/partition/backend.mk
 include tools/equiv.mk
 -include flow/flat.mk
+-include flow/macro_derate.mk
 include flow/checks.mk
 include flow/buffers.mk
 include flow/handoff.mk

@@ -443,3 +443,13 @@ out the tap cells.
      - \-
      - \-
      - `supply across both rails <2026-12-21-supply-both-rails.rst>`_
+   * - 2026-12-21
+     - flat, both levels
+     - macro derate stepped on the routed levels, no layout change: banks close setup up to 1.25 late and hold down to 0.13 early, window macros 2.25 and 0.08
+     - +17.3
+     - 0
+     - +8.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `macro derate <2026-12-21-macro-derate.rst>`_
