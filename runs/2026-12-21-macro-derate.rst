@@ -15,8 +15,9 @@ is an estimate.
 You can repeat it with ``make macro-derate`` (``scripts/macro_derate.tcl``,
 ``flow/macro_derate.mk``). It reads the routed databases as they stand and
 never starts a layout stage. The figures come from commit afaa4aa with those
-two files not yet committed, on the routed partition of 15:59 and the routed
-top of 16:20, and on the flat inputs copied from them.
+two files as they were committed next, on the release layouts (the routed
+partition and top that make rebuilt at commit 92cf7e5), and on the flat
+inputs copied from them.
 
 Method
 ------
