@@ -6,8 +6,10 @@ Each finding was shown with a concrete case, and the plan
 was changed as its fix says. The rows R2-1 to R2-5 come from a second review of the changed plan,
 rows starting with L from the layout runs, the rows R3-1 to R3-5 from a third review, of the
 floorplan that moved the banks to the ends of the spine, rows starting with FP from a review
-of what the first full pass had landed, and rows P-1 to P-14 from a review of the top's changed
-power plan against the requirements and the plan alone. A serious finding breaks the
+of what the first full pass had landed, rows P-1 to P-14 from a review of the top's changed
+power plan against the requirements and the plan alone, and rows RR-1 to RR-5 from reading the
+hand-off of release 1.0 (views, integration notes, constraints and release record) as a chip
+integrator reads it. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -405,8 +407,11 @@ been run and passed, with the record named.
        with partition 3, over the top's 2.5% share, and 2.63% VSS with
        partition 2. Spread model at worst 1.05% (partition 1, VSS). With the
        partition's own 0.42% scaled to about 0.58%, the point model sums to
-       3.24% and the spread model to 1.63%.
-     - open (point model over 2.5% at full rate)
+       3.24% and the spread model to 1.63%. The check now also adds both
+       rails (RR-1): with partition 3 at full rate the point model's sum is
+       6.31%, over the 6% of both rails, and the spread model's 2.79%
+       (runs/2026-12-21-supply-both-rails).
+     - open (point model over 2.5% a rail and 6% in sum at full rate)
    * - P-4
      - The plan gave no figures for the top's M5, M6 and M7 straps below the
        mesh, for the straps over the banks or for the pair over each strip.
@@ -503,6 +508,82 @@ been run and passed, with the record named.
      - The own drop check writes each wire piece's current (at most 13.2 mA,
        on M9, with partition 3 at full rate), with no limit to hold it to.
      - open
+   * - RR-1
+     - The notes asked the chip to hold every bump at 0.651 V, which leaves
+       the block 3% of the supply in all. Cells see both rails' drops: at
+       partition 3's pin centre sign-off's drops add to 2.14% on VDD (1.72%
+       top, 0.42% partition) and 1.94% on VSS, so cells there would get
+       about 0.622 V, below the 0.63 V at which timing is signed off.
+     - serious
+     - The notes state the chip's requirement as VDD minus VSS at the bumps
+       of at least 0.672 V (0.63 V plus 3% of 0.7 V for each rail), with
+       the measured worst sum of both rails beside it. The own drop check
+       adds both rails, top and partition, at each point and fails over 6%.
+     - ``make ir-spread`` on the release layouts
+       (runs/2026-12-21-supply-both-rails): 4.61% at partition 3's pin row
+       in the point model and 2.01% in the spread model, 6.31% and 2.79%
+       with partition 3 at full rate. Its test with a weak partition grid
+       fails at 6.55%.
+     - fixed; full rate open with P-3
+   * - RR-2
+     - The Liberty of both levels was written in ``func`` with ``scan_en``
+       held at 0, so a chip's timing in ``shift`` finds no arc at
+       ``scan_en``. On reading the views, ``scan_in`` and ``scan_out`` did
+       have arcs, since the kit's scan flop checks its scan input whatever
+       the enable, so only ``scan_en`` lacked them. The hand-off SDC named
+       a register inside the block as every delay's reference pin, so it
+       could not be read against the views at all.
+     - serious
+     - One view a corner, written with ``scan_en`` free, serves both modes.
+       It equals the ``func`` view in every other arc. The top's sign-off
+       reads the partition's new views. Each mode's hand-off SDC gets one
+       file a corner for the views, with each delay moved by its reference
+       register's arrival. The ``scan_en`` window is carried by its setup
+       and hold arcs.
+     - The view check of ``make handoff`` at SS and FF in each mode: every
+       port has an arc, no endpoint is unconstrained, and the least setup
+       slack at SS, +17.7 ps on ``me0_signal_clear_thread[2]``, matches the
+       netlist's. The top's sign-off on the new views
+       (runs/2026-12-21-release-1.0.1).
+     - fixed
+   * - RR-3
+     - The outputs that a reset forces without a clock edge had no arc in
+       the views, so a chip's timing left them unconstrained, and their
+       times (up to 749 ps at SS) had been measured by hand.
+       ``ingress_written`` and ``egress_valid`` are forced too, which the
+       notes did not say.
+     - moderate
+     - The top's views carry clear and preset arcs from ``rst_n`` and
+       ``hresetn`` to the 14 outputs, and recovery arcs on both resets. The
+       notes take the times from the views. In the partition the reset
+       reaches its ready outputs through gates only, so its arcs stay
+       combinational.
+     - The view check lists the 14 reset-to-output arcs with their times:
+       749.4 ps at SS and 423.8 ps at FF at most, within 1 ps of the routed
+       netlist without a driver at the port (748.8 ps and 423.3 ps).
+     - fixed
+   * - RR-4
+     - The banks and window macros have typical views only and are timed at
+       SS with a late derate of 1.10 and at FF with an early derate of 0.90.
+       The kit's BUFx4 is 1.41 times as slow at SS and 0.755 times as fast
+       at FF. The bank read into a push station has +33.3 ps in flat timing.
+     - moderate
+     - The plan and the notes give how far the macro derates may move with
+       setup and hold closed, beside the kit's ratios, and the README lists
+       the risk with the change that would remove it.
+     - ``make macro-derate`` on the release layouts
+       (runs/2026-12-21-macro-derate): banks 1.25 late and 0.13 early, window
+       macros 2.25 and 0.08, at each level and flat. At 1.41 the bank 7 read
+       into partition 0's station misses by 34.3 ps.
+     - open (setup does not close at the kit's ratio)
+   * - RR-5
+     - The partition's Liberty gave its cell area, not its outline, so a
+       chip's area accounting counted it at about half.
+     - minor
+     - Every view gives its outline's area: 7,568.974 um2 for the partition
+       and 69,013.555 um2 for the top.
+     - The hand-off Liberty of both levels (``make handoff``).
+     - fixed
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

@@ -100,13 +100,58 @@ and 4 the other bumps sit 8 um from the die edge, over the port-buffer strip.
 With the activity of the testbench's workload run, sign-off gives the block
 258.0 mW at the typical corner, 41.5 mW of it in each partition. That is about
 369 mA on each rail at 0.7 V, or 14.2 mA a bump on average. The block's own
-static drop is planned within 3% of the supply, 2.5% at the top level and
-0.5% in a partition, measured from these bumps. Sign-off reads 1.72% on VDD
-and 1.52% on VSS at the top level, both at partition 3's pin centre, and
-0.42% in the partition. Timing is signed off at the slow corner's 0.63 V, 10%
-below the nominal 0.7 V, so your grid, package and regulator must hold every
-bump at 0.651 V or more, which leaves them 7% of the supply once the block's
-own 3% is taken.
+static drop is planned within 3% of the supply on each rail, 2.5% at the top
+level and 0.5% in a partition, measured from these bumps. Sign-off reads
+1.72% on VDD and 1.52% on VSS at the top level, both at partition 3's pin
+centre, and 0.42% in the partition.
+
+A cell sees VDD minus VSS, so the drops of both rails add, and the top
+level's drop adds to the partition's. Timing is signed off at the slow
+corner's 0.63 V, so your grid, package and regulator must hold VDD minus VSS
+at the block's bumps at 0.672 V or more: 0.63 V plus 3% of 0.7 V for each
+rail. The block's own drop check (``make ir-spread``) adds both rails' drops
+at each point, with each partition's own worst drop on each rail from its
+sign-off.
+
+.. list-table:: Worst sum of both rails' drops at one point, at the workload
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Model
+     - Where
+     - Top VDD + VSS
+     - Partition VDD + VSS
+     - Sum, and what cells see
+   * - Current of each partition at its pin centre, as sign-off takes it
+     - partition 3, middle of its south pin row
+     - 1.83% + 1.94%
+     - 0.42% + 0.42%
+     - 4.61% (32.3 mV), 0.640 V
+   * - Current spread over each partition's supply pins
+     - partition 3, east end
+     - 0.38% + 0.78%
+     - 0.42% + 0.42%
+     - 2.01%, 0.658 V
+   * - Partition 3 at its full rate, current at its pin centre
+     - partition 3, middle of its south pin row
+     - 2.50% + 2.66%
+     - 0.58% + 0.57%
+     - 6.31% (44.2 mV), 0.628 V
+   * - Partition 3 at its full rate, current spread
+     - partition 3, over its low write window
+     - 0.88% + 0.77%
+     - 0.58% + 0.57%
+     - 2.79%, 0.652 V
+
+The sum is within its 6% at the workload's activity, one header every 32
+cycles a partition. With one south partition at its full rate of one header
+every 16 cycles, the point model reads 6.31%, and cells there would see
+0.628 V, 2 mV below the slow corner. The spread model, which places each
+partition's current where its cells draw it, reads 2.79% for the same case.
+Both are estimates, because the banks' and window macros' power is stated,
+and the full-rate partition's own drop is scaled from its sign-off with its
+power. The figures come from ``make ir-spread`` on the release layouts, with
+the partition's sign-off report of release 1.0.1.
 
 Clocks
 ------
@@ -204,81 +249,59 @@ after their address, within the same 336 ps budget. The block was signed off
 with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. Its
 hand-off SDC keeps the loads and leaves the drivers to you.
 
-The tables below give the worst figure of each port group in the Liberty
-views, relative to the clock edge at the port, with a sharp clock edge, a
-20 ps transition on each input and 10 fF on each output. They are read from
-the views of the release run (``make signoff`` at commit b13e721, see the
-README). The last two columns count
-the same figures from the mean arrival, less the 25 ps and 8 ps of
-uncertainty, so that they compare directly with the budgets. An input may
-arrive that long after the mean edge at SS, and may change that long before
-it at FF. An output leaves that much of the cycle outside at SS, and holds
-that long after the mean edge at FF.
+The table below gives the least slack of each port group against these
+budgets, as your timing reads the hand-off views: the level's Liberty at SS
+for setup and at FF for hold, with the hand-off SDC of ``func`` for that
+corner, a sharp clock edge, a sharp edge at each input and 10 fF on each
+output. The figures come from the view check of ``make handoff`` on the
+release layouts (``build/check_views/tanana_xfr/``).
 
-.. list-table:: Inputs (ps)
+.. list-table:: Least slack against the budgets in the views (ps)
    :header-rows: 1
 
-   * - Inputs
+   * - Ports
      - Setup at SS
      - Hold at FF
-     - Latest arrival after the mean, SS (budget)
-     - Change allowed before the mean, FF
-   * - ``me<p>_``
-     - 78.5
-     - 186.7
-     - 373.3 (336)
-     - 46.2
-   * - ``ingress_``, ``egress_``
-     - -32.4
-     - 196.6
-     - 484.2 (420)
-     - 36.3
-   * - ``ahb_``
-     - 449.7
-     - 17.9
-     - 1,052.0 (833)
-     - 67.5
-
-.. list-table:: Outputs (ps)
-   :header-rows: 1
-
-   * - Outputs
-     - Clock to output, latest at SS
-     - Clock to output, earliest at FF
-     - Left outside at SS (budget)
-     - Held after the mean, FF
-   * - ``me<p>_``, registered
-     - 727.9
-     - 306.5
-     - 450.3 (336)
-     - 57.6
+   * - ``me<p>_`` inputs
+     - 17.7 (``me0_signal_clear_thread[2]``)
+     - 22.7 (``me1_signal_clear_mask[3]``)
+   * - ``ingress_``, ``egress_`` inputs
+     - 42.9 (``egress_ready``)
+     - 12.1 (``ingress_data[70]``)
+   * - ``ahb_`` inputs
+     - 215.2 (``ahb_hwdata[16]``)
+     - 56.2 (``ahb_haddr[5]``)
+   * - ``me<p>_`` registered outputs
+     - 55.6 (``me2_access_ready``)
+     - 28.2 (``me0_read_data[10]``)
    * - ``me<p>_operand_*_data``
-     - 753.3
-     - 341.3
-     - 424.9 (336)
-     - 92.4
-   * - ``ingress_``, ``egress_``
-     - 669.7
-     - 303.7
-     - 508.5 (420)
-     - 54.8
-   * - ``ahb_``
-     - 771.6
-     - 226.2
-     - 1,010.1 (833)
-     - 124.8
+     - 29.0 (``me3_operand_b_data[11]``)
+     - 61.2 (``me0_operand_a_data[2]``)
+   * - ``ingress_``, ``egress_`` outputs
+     - 32.7 (``egress_data[22]``)
+     - 25.5 (``ingress_ready``)
+   * - ``ahb_`` outputs
+     - 124.3 (``ahb_hrdata[23]``)
+     - 106.7 (``ahb_hrdata[3]``)
+   * - ``scan_in``, in ``func``
+     - 60.3 (``scan_in[9]``)
+     - 16.0 (``scan_in[4]``)
 
 The inputs' margin is smaller in sign-off, where each input has its
 ``BUFx4_ASAP7_75t_R``. The least there is +16.2 ps of setup at SS, on
 ``me0_signal_clear_thread[2]``.
 
-The Liberty views time ``func`` only. ``scan_en`` has no arc in them, since
-``func`` holds it at 0, and ``ahb_htrans[0]`` has none because the block does
-not read it. ``rst_n`` and ``hresetn`` have one setup arc each, the recovery
-of their synchronizers, and no hold arc. The views have no arc from ``rst_n``
-or ``hresetn`` to the outputs that they force without a clock edge (see
-Resets), because that path runs through the synchronizers' asynchronous clear,
-which neither sign-off nor the views time.
+One Liberty view a corner serves both modes. It was written with
+``scan_en`` free, so ``scan_in``, ``scan_out`` and ``scan_en`` have their arcs
+and every other arc is that of ``func``. The views' setup, hold and recovery
+checks hold the block's 5% derates. Their delay arcs (clock to output, reset
+to output and the clock tree paths) hold none, so derate the block as you
+derate your own cells, as the hand-off SDC's ``set_timing_derate`` lines do.
+``ahb_htrans[0]`` has no arc because the block does not read it. ``rst_n``
+and ``hresetn`` have recovery arcs, those of their synchronizers, and no
+removal arc, since a release that comes too close to an edge is taken one
+edge later by the synchronizer. The views carry the reset-to-output arcs
+that the next section gives.
 
 Resets
 ------
@@ -300,23 +323,33 @@ Resets.
      - While ``rst_n`` is low
      - While ``hresetn`` is low
    * - ``me<p>_cmd_ready``, ``me<p>_access_ready``, ``ingress_ready``,
-       ``egress_request_ready``
-     - 0 without waiting for an edge, within 749 ps of the fall at SS and
-       423 ps at FF
+       ``egress_request_ready``, ``ingress_written``, ``egress_valid``
+     - 0 without waiting for an edge, within 749.4 ps of the fall at SS and
+       423.8 ps at FF
      - unaffected
    * - every other core valid output and ``me<p>_wake``
      - 0 within the first rising ``clk`` edges of the reset
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - running. Core accesses end in ERROR, and ``STATUS.core_reset`` reads 1.
-     - 1 and 0 without waiting for an edge, within 533 ps of the fall at SS
-       and 273 ps at FF
+     - 1 and 0 without waiting for an edge, within 533.7 ps of the fall at SS
+       and 273.6 ps at FF
    * - Inputs of the domain
      - ignored
      - ignored, and your masters must drive ``ahb_htrans`` IDLE
 
-The times after a fall were measured on the routed top with the
-synchronizers' clear arcs timed, which sign-off leaves out.
+The outputs that a reset forces without an edge get their value through the
+asynchronous clear of the reset's synchronizer. The top's views carry these
+paths as clear arcs from ``rst_n`` and ``hresetn`` (a preset arc to
+``ahb_hreadyout``), and your timing reads them only where preset and clear
+arcs are enabled. The times above are the views' latest, with a sharp fall
+at the port, 10 fF on the output and the 5% derate, as the view check of
+``make handoff`` lists them for each output. The slowest is
+``me2_access_ready``. The same paths timed on the routed netlist, without a
+driver on the port, read 748.8 ps and 423.3 ps, and 532.9 ps and 273.3 ps for
+``ahb_hreadyout``, within 1 ps of the views. In the partition's own views the
+reset input reaches its ready outputs through gates only, so those arcs are
+combinational.
 
 Reset the microengines and the network interface with ``rst_n``. A core reset
 drops every transfer in flight without a completion and leaves the header
@@ -471,12 +504,14 @@ flop has only an inverting output, so the data invert at every flop. A chain
 of 627, 1,135, 1,129 or 343 flops returns your pattern inverted at
 ``scan_out``, and a chain of 626 flops returns it as shifted in.
 
-Each mode holds ``scan_en`` constant, so its change between shift and capture
-is not timed. Change it only between 1 ns after and 2 ns before the rising
-edges of ``clk`` and ``hclk`` at the ports. On the routed top it reaches the
-last flop 1.0 ns after the port at SS, and a change at the block's mean clock
-arrival would miss hold by up to 12 ps at FF. Capture at speed is timed by
-``func``.
+The views give ``scan_en`` setup and hold arcs against both clocks. Each mode
+of the hand-off SDC holds ``scan_en`` constant, so to time its change between
+shift and capture, leave it free in a timing session of your own. With sharp
+edges at the ports, the arcs ask it to settle 838.6 ps before a rising ``clk``
+edge and to hold 339.7 ps after it at SS, and 417.1 ps and 227.3 ps at FF.
+Against ``hclk`` it must settle 949.1 ps before a rising edge at SS and
+508.4 ps at FF, with no hold time. Your clock uncertainty comes on top.
+Capture at speed is timed by ``func``.
 
 Estimates
 ---------
@@ -487,6 +522,17 @@ them from it with a 10% derate, so the paths that touch them are estimates.
 None of the port figures above passes through a macro. The macros' power is
 stated, 3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
 characterized, so the power and drop figures are estimates.
+
+On the routed layouts, setup still closes with the banks' late derate up to
+1.25 at SS and the window macros' up to 2.25, and hold closes with early
+derates down to 0.13 and 0.08 at FF. The kit's cells are 1.41 times as slow at
+SS as at TT and 0.755 times as fast at FF (1.52 and 0.722 on the falling
+edge). If the real banks slow down as the cells do, the bank read into the
+push stations misses setup by up to 34.3 ps at 1.41, in five of the eight
+banks, and by 49.6 ps with the cells' 5% derate added. Hold keeps at least
+128.8 ps at those ratios. When slow and fast views of the banks are
+available, time the block with them before you accept it. The read from
+bank 7 into partition 0's push station will be the first path to fail.
 
 Hand-off views
 --------------
@@ -509,9 +555,11 @@ committed.
      - abstract of each level, the top's with its supply pins on the M9
        straps only and obstructions over the whole die
    * - Liberty
-     - timing model of each level for ``func``, one file for each corner (SS
-       at 0.63 V and 100 C, TT, FF), each written in a session of its own
-       without a driving cell on the ports. The top's gives the die's area.
+     - timing model of each level for both modes, one file for each corner
+       (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own
+       without a driving cell on the ports, with ``scan_en`` free. The top's
+       has clear and preset arcs from its resets. Each gives its outline's
+       area.
    * - Netlist
      - Verilog of the top, which instantiates ``xfr_partition`` four times,
        and of the partition, with the scan chains stitched
@@ -522,11 +570,30 @@ committed.
      - constraints of each level for ``func`` and ``shift``, with the clocks,
        the port delays from the mean clock arrival, which the file's header
        names, and every timing exception with its reason. The partition's
-       keeps, at each input, the top's cell that its budget ends at.
+       keeps, at each input, the top's cell that its budget ends at. These
+       name a register inside the block as each delay's reference pin, so
+       they serve the netlist. For the LEF and Liberty, each mode has one
+       file for SS and one for FF (``tanana_xfr_func_SS.sdc`` and so on),
+       whose port delays count from the clock edge at the block's clock port,
+       moved by that register's arrival at the corner.
 
 ``build/handoff/MANIFEST.txt`` gives the commit of the checkout, every
 tracked file that differs from it and every untracked file, and then the
 sha256 of each view.
+
+Before the manifest is written, the views of each level are read back as
+your timing would read them: one instance of the level in a wrapper whose
+ports carry the level's port names, with the kit's technology LEF, the
+level's LEF, its Liberty at SS or at FF and its SDC of one mode for that
+corner. ``build/check_views/<level>/<mode>_<corner>.txt`` lists the timing
+arcs of each port (setup, hold, recovery, removal, clock to output, reset to
+output, combinational, and the clock tree path at a clock port) with its
+slacks in that mode, and the time of each reset-to-output arc. The slacks
+leave the preset and clear arcs out, as a timing session does by default.
+The check fails on a port without an arc, on an unconstrained
+endpoint and on a constraint that fails or matches nothing. The inputs that
+a level does not read, ``push_tag`` of the partition and ``ahb_htrans[0]`` of
+the top, are reported as allowed, each with its reason.
 
 Sign-off state
 --------------

@@ -995,6 +995,14 @@ edge over the port-buffer strips. The integration notes give the plan as
 coordinates. With the workload's activity, sign-off reads a top-level drop of
 1.7% on VDD and 1.5% on VSS, both at a partition's pin centre.
 
+A cell sees VDD minus VSS, so the drops of both rails add, up to 6% of 0.7 V
+in all. With timing signed off at 0.63 V, the chip must hold VDD minus VSS at
+the bumps at 0.672 V or more. The own drop check adds both rails' drops at
+each point with the partition's own worst drop on each rail. At the workload
+the worst sum is 4.61% in the point model and 2.01% in the spread model, at
+partition 3. With one south partition at its full rate the point model reads
+6.31%, over the 6% (runs/2026-12-21-supply-both-rails).
+
 Scan
 ----
 
@@ -1115,6 +1123,83 @@ rebuild, it meets ``func`` at both corners and misses hold in ``shift`` at FF
 by 4.4 ps on three ``push_data`` inputs, whose round-4 driver is stronger.
 Flat timing of both routed levels, which is what the budgets stand for,
 passes in both modes at SS and FF.
+
+Timing views
+------------
+
+Each level is handed on as a timing view a corner, written on its routed
+database with extracted wires, one corner a session, from its ``func``
+constraints with ``scan_en`` left free and without a driver on any port. With
+``scan_en`` free, one view serves both modes: the scan ports keep their arcs,
+``scan_en`` gets setup and hold arcs against each clock, and every other arc
+equals that of a view written with ``scan_en`` held at 0, since an arc does
+not depend on the period. At the top, the outputs that a reset forces through
+a synchronizer's asynchronous clear get clear and preset arcs, which come
+from a second model of the same session written with those arcs timed. The
+view itself is written without them, so that no clocked arc runs through an
+asynchronous clear. The reset inputs' own checks are the synchronizers'
+recovery. Each view gives its outline's area.
+
+The timing model writes its setup, hold and recovery checks with the derates
+of the session, and its clock-to-output, reset-to-output and clock tree arcs
+without them. A reader that derates every cell, as both levels' constraints
+do, therefore times a view as the level's own sign-off times it. The top's
+sign-off reads the partition's views so. The partition's views for the top's
+layout stages stay as they were when the top was closed on them, with
+``scan_en`` held at 0, and differ from the hand-off views in ``scan_en``'s
+arcs alone. Each mode's hand-off constraints name a register inside the level
+as the reference pin of every port delay. For the views they are written once
+more for each corner, with each delay moved by that register's arrival at the
+corner: an input launches at the late arrival for its largest delay and the
+early one for its least, and an output is captured at the early arrival for
+its largest delay and the late one for its least, as the timer takes them.
+
+Macro timing margin
+~~~~~~~~~~~~~~~~~~~
+
+The banks and window macros have a typical view only (0.7 V, 25 C). They are
+timed at SS with a late derate of 1.10 and at FF with an early derate of 0.90,
+the least that sign-off accepts. The kit's ``BUFx4_ASAP7_75t_R`` is 1.41
+times as slow at SS as at TT and 0.755 times as fast at FF on its rising edge
+at the smallest table entry (1.52 and 0.722 falling), so a macro that moved
+as the cells do would need about 1.48 late with the cells' 5% added. With no
+layout change, the limits are these (runs/2026-12-21-macro-derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Largest late derate, setup closed at SS
+     - Slack at 1.41
+     - Smallest early derate, hold closed at FF
+     - Slack at 0.755
+   * - Partition, window macros
+     - 2.25
+     - +183.8 ps
+     - 0.08
+     - +148.5 ps
+   * - Top, banks
+     - 1.25
+     - \-34.3 ps
+     - 0.13
+     - +137.1 ps
+   * - Flat, both kinds
+     - 1.25
+     - \-34.3 ps
+     - 0.13
+     - +137.1 ps
+
+Setup is bound by the bank read into a push station. The first to fail is
+bank 7 into partition 0's station (``push_data[58]``), which has +33.3 ps at
+1.10. At 1.41 the reads of banks 7, 6, 5, 0 and 2 miss. Banks 6 and 7 are
+clocked about 59 ps later than banks 4 and 5, so they lag the station that
+they read into. Aiming the clock tree at the arrival of banks 4 and 5 for
+them, and timing the top's repair with the banks at 1.48 while sign-off keeps
+1.10, would give these reads the margin, at the cost of part of their request
+paths' 127 ps. Hold is bound by the bank 4 read into partition 3's station and
+keeps over 128 ps at the kit's ratios. Shift cannot bind setup with its 10 ns
+period. Until the banks have slow and fast views, the bank read is the
+design's largest timing risk.
 
 Protocol models
 ---------------
