@@ -453,3 +453,23 @@ out the tap cells.
      - \-
      - \-
      - `macro derate <2026-12-21-macro-derate.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - release 1.0.1, the release 1.0 layout rebuilt byte for byte, PASS at the release bars
+     - +32.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 3,576
+     - `release 1.0.1 <2026-12-21-release-1.0.1.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - release 1.0.1, the release 1.0 layout on the partition's views of both modes, SIGNOFF PASS with the figures recorded, and PASS at the release bars
+     - +16.2
+     - 0
+     - +7.6
+     - 0 tracks
+     - 0
+     - 8,066
+     - `release 1.0.1 <2026-12-21-release-1.0.1.rst>`_
