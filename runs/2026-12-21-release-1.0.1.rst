@@ -184,10 +184,11 @@ only.
 CI
 --
 
-``bash .ci/run`` in a fresh clone at commit 295cea9, with an empty HOME and
-the top's sign-off running beside it: 11 passed, 0 failed, in 909 s. The
-commits after it add the sign-off excerpt's script, a row of the tools notes,
-the records and the README.
+``bash .ci/run`` in a fresh clone at commit 59b8f59, with an empty HOME, on
+an otherwise idle machine: 11 passed, 0 failed, in 827 s. The model step's
+new tests pass there with the routed-top tests skipped, as in CI.
+An earlier run at commit 295cea9, with the top's sign-off running beside it,
+gave 11 passed, 0 failed, in 909 s.
 
 Not run
 -------

@@ -28,7 +28,8 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit named in the table. It corrects what the chip
+Release 1.0.1 is the commit named in the table, and the commit after it
+only writes that name into the table. It corrects what the chip
 receives and keeps the layouts of release 1.0, which make rebuilds byte for
 byte from either commit (runs/2026-12-21-release-1.0.1.rst).
 
@@ -103,7 +104,7 @@ characterized.
 | Channels between partitions | <= 8 um | 7.236 um | release run, floorplan check |
 | Global route at the inner banks | no overflow | 0 overflow; 1,175 nets west, 1,022 east | release run, `reports/cut_nets.txt` |
 | Cells (estimates) | 24,000 a partition, 16,000 top | 19,650 a partition and 26,490 top at synthesis; 22,915 a partition and 53,763 top routed, 27,130 of the top's buffers | release run, `make buffer-report` |
-| CI time | about 20 min | 4 min 16 s, 11 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit 66dc3cf, machine otherwise idle) | `make test` |
+| CI time | about 20 min | 13 min 47 s, 11 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit 59b8f59, machine otherwise idle); the function lane's top bench, mutants and coverage take 482 s of it. Release 1.0 gave 4 min 16 s for the same steps at commit 66dc3cf | `make test` |
 
 ## Done
 
