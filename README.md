@@ -24,7 +24,7 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | Release | Commit | What changed | Main figures |
 | --- | --- | --- | --- |
 | 1.0 | 92cf7e5, layouts of b13e721 | Both levels and flat timing signed off from one clean `make signoff` | SIGNOFF PASS at both levels; setup +32.6 ps (partition), +16.2 ps (top), +17.3 ps (flat) at SS; hold +8.3, +7.6 and +8.8 ps at FF; 258.0 mW; top drop 1.72% VDD, 1.52% VSS |
-| 1.0.1 | RELEASE_COMMIT, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
+| 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
 
 ## Release 1.0.1
 
