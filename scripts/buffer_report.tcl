@@ -4,8 +4,9 @@ set database $::env(BUFFER_DATABASE)
 set netlist $::env(BUFFER_NETLIST)
 set placed_netlist $::env(BUFFER_PLACED_NETLIST)
 set report_file $::env(BUFFER_REPORT)
-file mkdir [file dirname $report_file]
-file delete -force $report_file
+set class_file $::env(BUFFER_CLASSES)
+file mkdir [file dirname $report_file] [file dirname $class_file]
+file delete -force $report_file $class_file
 
 # Read the routed top
 if {![file readable $database]} {
@@ -366,9 +367,9 @@ puts "Buffer report: [llength $trees] original nets hold inserted buffers"
 
 # Class each inserted buffer and inverter by what it serves
 # Clock cells go by the network that they are on, and hold and port buffers by the names that their
-# steps give. The cells that the other repairs name are repeaters where a load below them lies
-# long_net or more from the net's real driver, Manhattan, and short-net repair otherwise. Any other
-# name, or a cell that no real driver reaches, is other.
+# steps give. The cells that the other repairs name, and those of the scan enable's tree, are
+# repeaters where a load below them lies long_net or more from the net's real driver, Manhattan, and
+# short-net repair otherwise. Any other name, or a cell that no real driver reaches, is other.
 set long_net 50.0
 set classes {clock {clock tree} hold {hold} repeater {repeaters on long nets} port {port buffers} \
     repair {timing repair on short nets} other {other}}
@@ -387,7 +388,7 @@ proc classify {inst} {
     if {[regexp {^(input|output)\d+$} $name] || [regexp {^scan_out_buffer_\d+$} $name]} {
         return port
     }
-    if {[regexp {^(rebuffer|max_length|load_slew|split|wire|remap)\d+$} $name]} {
+    if {[regexp {^(rebuffer|max_length|load_slew|split|wire|remap)\d+$} $name] || [regexp {^scan_enable_(leaf|branch)_\d+$} $name]} {
         return [expr {[dict get $reach $inst] >= $long_net ? "repeater" : "repair"}]
     }
     return other
@@ -760,3 +761,31 @@ foreach {class label} $classes {
     puts [format "Buffer report: %-28s %6d cells %8.1f um2" $label [count_of class_count $class] [area_sum class_area $class]]
 }
 puts "Buffer report: written to $report_file"
+
+# List the class of every cell and macro of the top, for the power report
+# Every cell on the clock networks is clock tree, except the clock gates. The logic that the repair
+# steps insert (remap) stays in logic with the synthesized cells that it replaces.
+set list_labels {clock {clock tree} hold {hold buffers} repeater {repeaters on long nets} port {port buffers} \
+    repair {timing repair on short nets} other {other buffers}}
+set kind_labels {flop flops clock_gate {clock gates} logic logic buffer logic inverter logic tie {tie cells} \
+    physical physical}
+array set listed {}
+set channel [open $class_file w]
+puts $channel "instance\tclass"
+foreach inst [$block getInsts] {
+    set kind [dict get $kinds $inst]
+    if {$kind eq "block"} {
+        set class [expr {[[$inst getMaster] getName] eq "xfr_partition" ? "partitions" : "banks"}]
+    } elseif {$kind ne "clock_gate" && [dict exists $clock_cells $inst]} {
+        set class "clock tree"
+    } elseif {[dict exists $class_of $inst]} {
+        set class [dict get $list_labels [dict get $class_of $inst]]
+    } else {
+        set class [dict get $kind_labels $kind]
+    }
+    puts $channel "[string map {\\ {}} [$inst getName]]\t$class"
+    incr listed($class)
+}
+close $channel
+puts "Buffer report: classes of [llength [$block getInsts]] cells and macros written to $class_file\
+    ([join [lmap class [lsort [array names listed]] {format "%s %d" $class $listed($class)}] {, }])"
