@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Partition equivalence check
+# Equivalence check of one level
 
 set -euo pipefail
 
 netlist=$1
 folder=$2
 purpose=${3:-check}
-top=xfr_partition
-clock=clk
+top=${LEVEL:-xfr_partition}
+read -r -a clocks <<< "${CLOCKS:-clk}"
+read -r -a black_boxes <<< "${BLACK_BOXES:-}"
 threads=${THREADS:-4}
 # Keep the budget at 600 s or more. Under about 590 s this version of the checker took another path, 45 s instead of 10 s on the partition.
 budget_seconds=${BUDGET_SECONDS:-600}
@@ -45,16 +46,25 @@ if [[ ${#libraries[@]} -eq 0 ]]; then
     exit 1
 fi
 clock_gate_library=$(printf '%s\n' "${libraries[@]}" | grep '_SEQ_RVT_' || true)
-macro_library=$(printf '%s\n' "${libraries[@]}" | grep 'fakeregfile_128x64' || true)
-if [[ -z $clock_gate_library || -z $macro_library ]]; then
-    echo "equivalence: no clock gate or window macro library in flow/settings.tcl" >&2
+mapfile -t macro_libraries < <(printf '%s\n' "${libraries[@]}" | grep -E 'fakeregfile_128x64|fakeram_256x128' || true)
+if [[ -z $clock_gate_library || ${#macro_libraries[@]} -ne 2 ]]; then
+    echo "equivalence: no clock gate library or not both macro libraries in flow/settings.tcl" >&2
     exit 1
 fi
+
+# Collect the reference options
+reference_options=(--lib "$clock_gate_library")
+for library in "${macro_libraries[@]}"; do
+    reference_options+=(--lib "$library")
+done
+for box in "${black_boxes[@]}"; do
+    reference_options+=(--blackbox "$box")
+done
 
 # Write the reference from the RTL, without the scan outputs
 echo "equivalence: reference of $top"
 gatesyn ref --top "$top" \
-    --lib "$clock_gate_library" --lib "$macro_library" \
+    "${reference_options[@]}" \
     --remove-port scan_out \
     --findings "$folder/inputs/reference.findings" \
     -o "$folder/inputs/reference.v" \
@@ -83,12 +93,12 @@ fi
 
 # Swap one gate for the fault run, so that a working check must fail
 if [[ $purpose == fault ]]; then
-    line=$(grep -n -m1 '^ AND2x2_ASAP7_75t_R ' "$folder/inputs/netlist.v" | cut -d: -f1 || true)
+    line=$(grep -n -m1 '^ \+AND2x2_ASAP7_75t_R ' "$folder/inputs/netlist.v" | cut -d: -f1 || true)
     if [[ -z $line ]]; then
         echo "equivalence: no AND2 gate to swap in the netlist copy" >&2
         exit 1
     fi
-    sed -i "${line}s/^ AND2x2_ASAP7_75t_R / OR2x2_ASAP7_75t_R /" "$folder/inputs/netlist.v"
+    sed -i "${line}s/AND2x2_ASAP7_75t_R /OR2x2_ASAP7_75t_R /" "$folder/inputs/netlist.v"
     instance=$(sed -n "${line}p" "$folder/inputs/netlist.v" | awk '{print $2}')
     echo "equivalence: fault put in, gate $instance turned from AND2 into OR2"
 fi
@@ -106,7 +116,11 @@ fi
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['$clock']"
+    echo "clock: [$(printf "'%s', " "${clocks[@]}" | sed 's/, $//')]"
+    # Turn the pulse guard off with several clocks, where it gives no answer on registers compared free
+    if [[ ${#clocks[@]} -gt 1 ]]; then
+        echo "control_rule: off"
+    fi
     echo "constants: {scan_en: 0}"
     echo "threads: $threads"
     echo "budget_wall_s: $budget_seconds"
