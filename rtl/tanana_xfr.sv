@@ -683,12 +683,13 @@ module tanana_xfr (
     );
 
     xfr_bank_ram u_ram (
-      .clock      (clk),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
-      .write_data (bank_write_data[bank]),
-      .read_data  (bank_read_data[bank])
+      .clock       (clk),
+      .test_enable (scan_en),
+      .enable      (bank_enable[bank]),
+      .write       (bank_write[bank]),
+      .address     (bank_address[bank]),
+      .write_data  (bank_write_data[bank]),
+      .read_data   (bank_read_data[bank])
     );
   end
 

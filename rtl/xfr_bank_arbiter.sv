@@ -87,7 +87,7 @@ module xfr_bank_arbiter (
   assign next_station[5] = grant[6] && !request_write[6];
 
   // Bank request register
-  // Its outputs drive the macro pins with no logic in between.
+  // Its outputs drive the macro pins with no logic in between. bank_enable also opens the bank's clock gate, so it must stay a plain register output.
   always_ff @(posedge clock) begin
     if (reset) begin
       bank_enable <= 1'b0;

@@ -54,6 +54,8 @@ step floorplan-partition make check-floorplan-partition
 # CI routes no partition, so the top is judged on its synthesized netlist and held to the floorplan
 # targets at its floorplan. Its placement and scan chains are checked in make signoff.
 step synth-top make synth-top
+step equiv-top make equiv-top
+step equiv-top-fault make equiv-top-fault
 step early-top signoff run signoff/tanana_xfr.toml -j 4 -D partition_views=build/partition \
   --early build/top/synth/tanana_xfr.v --out "$out/early-top"
 step floorplan-top make check-floorplan-top-abstract
