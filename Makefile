@@ -129,6 +129,7 @@ include tools/equiv.mk
 include flow/checks.mk
 include flow/buffers.mk
 include flow/handoff.mk
+include flow/budgets.mk
 
 # Tests and models
 

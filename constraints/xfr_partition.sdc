@@ -29,13 +29,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
-# Every pin but the clock takes the top's driver and load from the measured budgets. Timing views for the top
+# Every pin but the clock takes the top's driver and load from the budgets. Timing views for the top
 # are written with port_drivers at 0, because a driver on the clock port would enter every arc.
+# The budget check of the final layouts names the budgets that it measured in budget_file.
+if {![info exists ::budget_file]} {
+    set ::budget_file constraints/xfr_partition_budgets.sdc
+}
 if {![info exists ::port_drivers] || $::port_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set ::budget_section boundary
-source constraints/xfr_partition_budgets.sdc
+source $::budget_file
 
 set outside [at_mean_arrival clk]
 set microengine_inputs [get_ports me_* -filter "direction == input"]
@@ -69,9 +73,9 @@ if {$::mode ne "shift"} {
     set_input_delay {*}$outside -max $from_reset_tree [get_ports rst_n]
     set_output_delay {*}$outside -max $to_spine_centre $spine_outputs
 
-    # Measured budgets, in place of the first estimates wherever a path of the top reaches the pin
+    # Budgets of the allocation, in place of the first estimates wherever a path of the top reaches the pin
     set ::budget_section delays
-    source constraints/xfr_partition_budgets.sdc
+    source $::budget_file
 } else {
     # Scan shift, every port
     set tester_budget 4000

@@ -912,8 +912,9 @@ register block. ``hresetn`` reaches the register block through its reset
 synchronizer, and the few AHB-Lite port registers also take it directly as a
 synchronous reset, so that they register an address phase from the first
 edge after the release and hold its data phase until the block has left
-reset. The partition port budgets are rebuilt from the measured L and
-the top's measured arrival at each partition pin whenever either changes.
+reset. The partition port budgets follow a fixed allocation of each
+boundary path, and a check on the final layouts compares them with the top's
+measured arrival at each partition pin.
 
 Power
 -----
@@ -1026,8 +1027,8 @@ arrival at the partition's registers, which the clock plan puts equal to the
 top's. The figures below are first estimates from the planned distances, with
 100 ps of clock-to-output for a top register, 25 ps of setup, 40 ps for the
 top's capture multiplexer and 0.7 ps per um of buffered wire at the slow
-corner. The measured budgets, built from the measured L and the top's arrival
-at each partition pin, replace them once the top is routed.
+corner. Once the top was routed, an allocation of each boundary path between
+the two levels replaced them.
 
 .. list-table::
    :header-rows: 1
@@ -1072,57 +1073,127 @@ at each partition pin, replace them once the top is routed.
 
 The min budgets of 0 ps let data change at the mean clock edge. Hold across
 the boundary is checked in the flat timing of both levels at the fast corner,
-and the measured budgets set the min figures too.
+and the allocation sets the min figures too.
 
-A measured budget is the time of the top's event at the partition pin, taken
-in the partition's own frame. The top's clock arrival at the partition's clock
-pin on that path is taken off, and so is what the partition's timing adds from
-its own side: the arrival at its reference register, which ``at_mean_arrival``
-picks near the partition's latency L, with the port driver's delay for an
-input and the clock pessimism credit for an output. The partition timed alone
-then sees every boundary path as the top sees it, derates on the top's clock
-paths included. Each port gets the worst figure of the four partitions and of
-both corners. A microengine budget never falls below the top's 336 ps with its
-port buffer and wire, and its min never rises above the top's 0 ps with them,
-because the specification locks those figures at the top's ports. Ports that
-no path of the top reaches in functional mode keep their estimates.
+The top's time on a boundary path is measured in the partition's own frame.
+The top's clock arrival at the partition's clock pin on that path is taken
+off, and so is what the partition's timing adds from its own side: the
+arrival at its reference register, which ``at_mean_arrival`` picks near the
+partition's latency L, with the delay of the partition's model of the top's
+driver for an input and the clock pessimism credit for an output. The
+partition timed alone then sees every boundary path arrive as the top sees
+it, derates on the top's clock paths included. Each port takes the worst
+figure of the four partitions and of both corners. A microengine figure never
+falls below the top's 336 ps with its port buffer and wire, and its least
+figure never rises above the top's 0 ps with them, because the specification
+locks those figures at the top's ports. Ports that no path of the top reaches
+in functional mode keep their estimates.
 
-``make budgets`` measures a round in two sessions, each with SS and FF loaded
-on extracted wires. ``scripts/partition_reference.tcl`` reads the routed
-partition and records the partition's term of every port, its reference
-register and the paths that run from an input straight to an output.
-``scripts/partition_budgets.tcl`` then reads the routed top, measures each
-partition pin against those terms and writes the round into
-``build/top/reports`` first, so that a failed check leaves the committed
-constraints as they were. Only then is the file copied to
-``constraints/xfr_partition_budgets.sdc``, which the partition's ``func``
-constraints read in place of the estimates. The same run writes, at each
-partition input, the top's driving cell and the load of the top's net beyond
-the pin, and at each output the top's load, in place of a ``BUFx4`` and
-10 fF, together with the partition's sign-off port entries in
-``signoff/xfr_partition.ports.toml``. The rule is in ``flow/top/top.mk``. The
-partition's constraints read the file that it writes, so you start each round
-by hand: take the budgets, rebuild the partition's back end and views, re-time
-the top on the new views, and measure again. ``scripts/budget_shift.py OLD
-NEW`` shows how far each figure moved between two rounds.
+The model driver's delay is taken off, rather than the delay of the top's own
+driver, because the model is timed from a sharp edge. On the release 1.0 top
+the real drivers, behind their own wires, took 25 ps more than their models at
+SS at the median and up to 55 ps more, so a budget that ended at the driver's
+input let the partition see those inputs up to 55 ps early.
+
+Allocation
+~~~~~~~~~~
+
+Each boundary path's period is shared between the two levels by a fixed
+allocation, so that neither level's constraints follow the other's layout.
+The shares are in ``constraints/xfr_partition_allocation.csv``, one row for
+each port and one for each straight path. The top gets its share of the path
+in the partition's frame, and the partition gets the rest of the period less
+a guard band of 20 ps, which neither level may use.
+
+The allocation was made once, from the release 1.0 layouts, by splitting each
+path's slack evenly between the levels. The top's time t on a path is what
+the release 1.0 top takes, and the slack s is what the release 1.0 partition
+keeps against those times at the worse of SS and FF, which is the slack of
+the joined path in the budgets' terms. The top's setup share is
+t + s/2 - 10 ps, and the partition's share is its own time plus s/2 - 10 ps,
+so that the two shares and the guard band fill the period. Hold is split in
+the same way from the least times, and the top must then take at least
+t - s/2 + 10 ps. A path that had less than 20 ps of slack asks each level for
+half of what it lacks.
+
+The rule replaces budgets that were measured on the routed top round after
+round. Such a budget is the time that the top takes on a path, and the top's
+repair stops once a path meets its own constraint, so every new layout of the
+top moved single budgets, by up to 136 ps between rounds 3 and 4
+(runs/2026-12-21-partition-budgets), and the partition could not close on
+them. With fixed shares each level is closed to its own part of the path. An
+even split leaves both levels the same margin on every path, where a share
+fixed at the top's measured time plus a guard band would have left the top no
+more than the guard band on any path and given the rest to the partition.
+The guard band covers what neither level sees of the other: the slew that the
+top's real driver gives at a pin, the partition's clock as the top's tree
+delivers it, and the two timers, since sign-off read the partition's boundary
+paths 8 to 10 ps better than the layout's timer on the release 1.0 layouts.
+
+.. list-table:: Columns of the allocation
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Column
+     - Content
+   * - ``top_max_ps``, ``top_min_ps``
+     - The top's share for setup and for hold. For a straight path
+       (``through``), ``top_max_ps`` is the time that the top leaves the
+       partition from its driver's input to the output pin's requirement,
+       counted from the late arrival of the reference register at SS.
+   * - ``driver``, ``load_max_ff``, ``load_min_ff``
+     - The top's driver at each input and its loads beyond each pin, kept
+       from round 3, which the partition was built on. A straight path names
+       its input in ``driver``.
+   * - ``frame_ss_max_ps`` to ``frame_ff_min_ps``
+     - Where the partition's frame lies from its clock pin at each corner and
+       side, with the delay of the driver model at an input, measured on the
+       release 1.0 partition.
+
+``make budgets`` writes three files from the table with
+``scripts/partition_allocation.py``. ``constraints/xfr_partition_budgets.sdc``
+gives the partition each port's delays as the top's share, with the guard
+band added to a largest delay and taken off a least one, and the drivers and
+loads of the table. The partition's ``func`` constraints read it in place of
+the estimates. ``signoff/xfr_partition.ports.toml`` repeats its figures for
+sign-off. ``flow/top/partition_shares.tcl`` holds the top to its share in
+layout. It sets the partition view's setup and hold checks at each input and
+its clock-to-output delays at each output, at both corners, so that the
+partition appears to take exactly the period less the top's share. The top's
+repair then works to its share at every partition pin, its own drivers
+included. Sign-off and flat timing read the views as they are.
 
 The paths from ``rst_n`` to ``me_cmd_ready`` and ``me_access_ready`` run
 through the partition in one cycle of the top, so each is bounded as one
 path, from the top's driver at ``rst_n`` to the top's requirement at the
-output, rather than by the sum of an input and an output budget. The layout
-takes every least delay above 0 as 0, so that hold is repaired for scan shift
-too, while sign-off reads the measured figures.
+output, rather than by the sum of an input and an output budget. Its bound is
+the time that the top leaves the partition, less the guard band, plus the two
+port delays. The layout takes every least delay above 0 as 0, so that hold is
+repaired for scan shift too, while sign-off reads the allocated figures.
 
-The budgets do not converge port by port, because a budget is the time that
-the top takes on a path, and the top's repair stops once a path meets its own
-constraint. From round 3 to round 4 the means moved by up to 28 ps and single
-budgets by up to 136 ps, most on ``pull_data`` and ``cmd_`` outputs, whose
-paths in the top have slack to spare (runs/2026-12-21-partition-budgets). The
-partition is built and signed off on round 3. Timed against round 4 without a
-rebuild, it meets ``func`` at both corners and misses hold in ``shift`` at FF
-by 4.4 ps on three ``push_data`` inputs, whose round-4 driver is stronger.
-Flat timing of both routed levels, which is what the budgets stand for,
-passes in both modes at SS and FF.
+Budget check
+~~~~~~~~~~~~
+
+``make budget-check`` shows on the final layouts that the signed-off
+partition meets what the top built with it takes. It measures the budgets on
+the routed top into ``build/budget_check`` with
+``scripts/partition_reference.tcl`` and ``scripts/partition_budgets.tcl``,
+in sessions with SS and FF loaded on extracted wires. The second of its two
+rounds takes the drivers that the first chose, so that each input's budget
+takes off the delay of the driver model that the partition then reads. The
+check then runs sign-off's slack check on the partition with
+``signoff/xfr_partition_budget_check.toml``, whose modes read the measured
+budgets in place of the committed ones. It fails unless that check passes in
+both modes at every corner, and when a layout or view is missing.
+
+You can point ``BUDGET_CHECK_TOP``, ``BUDGET_CHECK_PARTITION`` and
+``BUDGET_CHECK_VIEWS`` at another build, and ``BUDGET_CHECK_SDC`` at another
+budgets file. ``tests/cases/budgets_one_port_tighter.sdc`` makes
+``me_cmd_valid`` 200 ps tighter than measured, and the check fails on it.
+``scripts/budget_shift.py`` shows how far the measured budgets lie from the
+committed ones. ``make allocation`` splits the slack of the layouts that the
+check reads into a new table in ``build/budget_check``, for a deliberate new
+allocation.
 
 Timing views
 ------------

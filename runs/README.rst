@@ -473,3 +473,33 @@ out the tap cells.
      - 0
      - 8,066
      - `release 1.0.1 <2026-12-21-release-1.0.1.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - release 1.0 layout against the budgets of the fixed allocation, sign-off's slack check alone, PASS
+     - +4.8
+     - 0
+     - +0.4 (FF)
+     - \-
+     - \-
+     - \-
+     - `budget allocation <2026-12-21-budget-allocation.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - release 1.0 layout with the partition shares read, layout timer, no layout change
+     - -5.9
+     - -63
+     - -11.9 (SS)
+     - \-
+     - \-
+     - \-
+     - `budget allocation <2026-12-21-budget-allocation.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - budget check of the release 1.0 layouts against the measured budgets, failed in hold (shift, FF)
+     - +21.9
+     - 0
+     - -4.4 (FF)
+     - \-
+     - \-
+     - \-
+     - `budget allocation <2026-12-21-budget-allocation.rst>`_

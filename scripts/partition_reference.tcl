@@ -2,6 +2,10 @@
 
 source flow/partition/corners.tcl
 set results $::env(RESULTS)
+set reports $results/reports
+if {[info exists ::env(BUDGET_REPORTS)]} {
+    set reports $::env(BUDGET_REPORTS)
+}
 set partition_results build/partition
 if {[info exists ::env(PARTITION_RESULTS)]} {
     set partition_results $::env(PARTITION_RESULTS)
@@ -15,6 +19,11 @@ foreach corner $corners {
 }
 set mode func
 set clock_tree_built 1
+
+# Take the drivers and loads of another budgets file where one is named, so that its own driver models are measured
+if {[info exists ::env(REFERENCE_BUDGETS)]} {
+    set budget_file $::env(REFERENCE_BUDGETS)
+}
 read_sdc constraints/xfr_partition.sdc
 puts "Partition reference: [get_full_name [lindex [at_mean_arrival clk] end]]"
 
@@ -39,11 +48,11 @@ proc port_arrival {corner side} {
 
 # Measure where the partition's timing counts each port budget from
 # Only paths timed against the clock count, because a straight path's own bound starts from no clock.
-# An input budget starts at the reference register's clock, and the port's driver adds its delay, which is
-# recorded apart because the top's own driver takes its place in the budget. An output
+# An input budget starts at the reference register's clock, and the port's driver model adds its delay, which is
+# recorded apart because the budgets take it off the top's arrival at the pin. An output
 # budget ends at the reference register's clock less the uncertainty, plus the pessimism credit that the
 # tree gives the launching register. Both are kept relative to the clock port, as the timing view is.
-set output [open $results/reports/partition_reference.txt.new w]
+set output [open $reports/partition_reference.txt.new w]
 set registers [all_registers -clock_pins]
 set counts [dict create]
 foreach corner $corners {
@@ -118,7 +127,7 @@ foreach corner $corners {
         [mean_clock_arrival clk $corner]]
 }
 close $output
-file rename -force $results/reports/partition_reference.txt.new $results/reports/partition_reference.txt
+file rename -force $reports/partition_reference.txt.new $reports/partition_reference.txt
 dict for {key count} $counts {
     puts "Partition reference: $key $count ports"
 }

@@ -227,7 +227,8 @@ simulation and equivalence tools and their versions are listed in
 | `make flat-timing clock-report` | flat timing of both levels and the clock insertion report |
 | `make route-partition gds-partition views-partition` | the partition's back end |
 | `make cts-top route-top eco-top gds-top picture-routed-top` | the top's clock tree, routing, timing ECO on the extracted wires, GDS and picture; `make picture-floorplan-top` draws the labelled floorplan |
-| `make budgets` | measures the partition's port budgets on the routed top into `constraints/xfr_partition_budgets.sdc` and `signoff/xfr_partition.ports.toml`; `scripts/budget_shift.py OLD NEW` shows how far each figure moved between two rounds |
+| `make budgets` | writes the partition's port budgets, their sign-off entries and the top's layout shares from the allocation in `constraints/xfr_partition_allocation.csv` |
+| `make budget-check` | measures the budgets on the final top and runs sign-off's slack check of the partition against them; `scripts/budget_shift.py OLD NEW` shows how far each figure lies from the committed one |
 | `make handoff` | the hand-off views of each level in `build/handoff/xfr_partition/` and `build/handoff/tanana_xfr/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode), the view check, and `build/handoff/MANIFEST.txt` with their sha256 and the commit. It builds the routed top first where needed, and `make handoff-partition` writes the partition's views alone |
 | `make check-views` | reads each level's hand-off LEF, Liberty at SS and FF and SDC of each mode back as one instance in a wrapper, lists each port's timing arcs in `build/check_views/<level>/<mode>_<corner>.txt`, and fails on a port without an arc, an unconstrained endpoint or a constraint that fails. `make check-views-folder CHECK_VIEWS_DESIGN=xfr_partition CHECK_VIEWS_FOLDER=build/partition/views` checks one folder of views (`CHECK_VIEWS_SDC` names another folder for the SDCs). Inputs that the block does not read are listed with their reasons in `flow/check_views_settings.tcl` |
 | `make macro-derate` | steps the macros' late derate at SS and early derate at FF on each routed level and flat, with no layout change, and writes the largest and smallest at which setup and hold close, with their limiting paths, into `build/macro_derate/summary.txt` |
