@@ -9,6 +9,7 @@ set scan_enable_free 1
 read_sdc constraints/tanana_xfr.sdc
 source flow/top/layout_constraints.tcl
 source $layer_rc_script
+set_wire_rc -signal -layers $signal_estimate_layers
 set_dont_use $layout_dont_use
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 set reports $results/reports
@@ -39,9 +40,14 @@ set port_location [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getB
 # The tree builder would put all twelve on one macro tree, apart from the registers, with the banks
 # early and the partitions late. The partitions get their own tree below, and the banks are hung on
 # the register tree once it stands.
+# A bank's clock comes through its own clock gate, which is taken off the net in its place and stands
+# beside the bank's clock pin, sized for the pin's 25 fF.
 set bank_pins {}
 set partition_pins {}
 set banks {}
+set bank_gates {}
+set bank_hang [dict create]
+set bank_gate_cell ICGx3_ASAP7_75t_R
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -51,8 +57,22 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq "xfr_partition"} {
         lappend partition_pins $iterm
     } else {
-        lappend bank_pins $iterm
         lappend banks [list [expr {[[$inst getBBox] xMin] / double($dbu)}] $inst]
+        set gate ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate ne ""} {
+            $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+            lassign [box_centre [$iterm getBBox]] pin_x pin_y
+            $gate setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+            lappend bank_gates $gate
+            set iterm [$gate findITerm CLK]
+        }
+        lappend bank_pins $iterm
+        dict set bank_hang [$inst getName] $iterm
     }
     $iterm disconnect
 }
@@ -63,7 +83,8 @@ if {[llength $partition_pins] != 4 || [llength $bank_pins] != 8} {
 # Find the pin channel of each bank pair, west to east
 # The trunk and the partition branches cross the bank row only there, where rows are free.
 set banks [lmap entry [lsort -real -index 0 $banks] {lindex $entry 1}]
-set bank_pins_by_x [lmap inst $banks {$inst findITerm clk}]
+set bank_pins_by_x [lmap inst $banks {dict get $bank_hang [$inst getName]}]
+set bank_clock_pins_by_x [lmap inst $banks {format %s/clk [$inst getName]}]
 set channels {}
 foreach {west_bank east_bank} $banks {
     lappend channels [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2.0 / $dbu}]
@@ -156,7 +177,7 @@ foreach inst $clock_instances {
 # and its flops arrived 45 ps after the mean.
 set moved_gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $bank_gates} {
         continue
     }
     set gated [[$inst findITerm GCLK] getNet]
@@ -289,7 +310,7 @@ set moved 0
 set padded 0
 set left_nets {}
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $bank_gates} continue
     set clock_pin "[$gate getName]/CLK"
     if {[lindex [clock_arrival $clock_pin SS] 0] ne "clk"} continue
     set sample [sample_pins [gated_flop_pins $gate] 8]
@@ -376,94 +397,64 @@ while {1} {
     estimate_parasitics -placement
 }
 
-# Hang each bank pair on the register tree through a buffer of its own
-# A bank clock pin loads 25 fF, as much as fifty flops, so a pair's two pins take a buffer at the
-# top of their pin channel, where both pins are. Its input goes to the tree net that puts the pins
-# closest to the target, 40 ps ahead of the top's flops. That is within the 50 ps that the banks may
-# lead, eases the banks' input hold, and gives the bank read to the push stations the time that the
-# request register to the banks loses. The nets within 200 um whose driver, with about 40 ps for the
-# buffer and 0.2 ps for each micron of wire, comes closest to the target are tried in turn, and each
-# trial is timed. The banks at the ends of the spine lie up to 90 um beyond the last leaves of the
-# tree, so a reach of 100 um left the outer pairs 15 to 44 ps behind the target. The estimate that
-# ranks the nets misses by up to 25 ps, and the best of eight trials left pairs 17 ps early and 27 ps
-# late, so sixteen are tried, and a pair still early by more than half a stage gets a pad buffer.
+# Feed each bank pair from the centre node through buffers of its own
+# A pair's feed buffer stands on the centre line in the pair's pin channel and takes the centre node's
+# clock, and the pair buffer at the top of the channel drives both banks' clock gates, so every pair
+# has the same structure whatever the placement. The register tree below the root is built anew for
+# each placement, so the banks' lead over the top's flops is set after it: pad stages go in ahead of
+# the pair buffer until the pair lies within half a stage of its target, 40 ps ahead of the mean of
+# the top's flops. The lead eases the banks' input hold and gives the bank read to the push stations
+# the time that the request register to the banks loses.
 set bank_lead 40.0
-set bank_reach 200.0
-set bank_stage 40.0
-set bank_wire 0.2
-set bank_trials 16
+set bank_most_pads 6
 set bank_target [expr {[mean_slow_arrival $flop_sample] - $bank_lead}]
-set tree_drivers {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set arrival [clock_arrival "[$inst getName]/Y" SS]
-    if {[lindex $arrival 0] eq "clk" && ![behind_gate [$inst findITerm A]]} {
-        lappend tree_drivers [list $inst [box_centre [$inst getBBox]] [lindex $arrival 1]]
-    }
+proc pin_name {iterm} {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
 }
-proc bank_candidates {location} {
-    global tree_drivers bank_reach bank_target bank_stage bank_wire bank_trials
-    lassign $location pair_x pair_y
-    set ranked {}
-    foreach driver $tree_drivers {
-        lassign $driver inst driver_location arrival
-        lassign $driver_location x y
-        if {abs($x - $pair_x) + abs($y - $pair_y) <= $bank_reach} {
-            set distance [expr {abs($x - $pair_x) + abs($y - $pair_y)}]
-            lappend ranked [list [expr {abs($arrival + $bank_stage + $bank_wire * $distance - $bank_target)}] $inst]
-        }
-    }
-    if {![llength $ranked]} {
-        error "no register tree buffer within $bank_reach um of the bank pair at $pair_x um"
-    }
-    lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_trials - 1}]] {lindex $entry 1}
-}
-set bank_buffers {}
-foreach {west_pin east_pin} $bank_pins_by_x {
+set centre_held [$centre_net isDoNotTouch]
+$centre_net setDoNotTouch 0
+set bank_pairs {}
+set channel_index 0
+foreach {west_pin east_pin} $bank_pins_by_x {west_clock east_clock} $bank_clock_pins_by_x {
+    set channel_x [lindex $channels $channel_index]
+    incr channel_index
     set west_location [box_centre [$west_pin getBBox]]
     set east_location [box_centre [$east_pin getBBox]]
     set location [list [expr {([lindex $west_location 0] + [lindex $east_location 0]) / 2}] \
         [expr {([lindex $west_location 1] + [lindex $east_location 1]) / 2}]]
-    set candidates [bank_candidates $location]
     foreach iterm [list $west_pin $east_pin] {
-        $iterm connect [output_net [lindex $candidates 0]]
+        $iterm connect $centre_net
     }
-    set bank_buffer [add_clock_buffer clock_banks $location -load_pins [list \
-        [get_pins "[[$west_pin getInst] getName]/clk"] [get_pins "[[$east_pin getInst] getName]/clk"]]]
-    lappend bank_buffers [list $bank_buffer $candidates "[[$west_pin getInst] getName]/clk"]
+    set loads [get_pins [list [pin_name $west_pin] [pin_name $east_pin]]]
+    set feed [add_clock_buffer clock_bank_feed [list $channel_x [lindex $centre 1]] -load_pins $loads]
+    set pair_buffer [add_clock_buffer clock_banks $location -load_pins $loads]
+    foreach inst [list $feed $pair_buffer] {
+        $inst setDoNotTouch 1
+        [output_net $inst] setDoNotTouch 1
+    }
+    lappend bank_pairs [list $pair_buffer [list $west_clock $east_clock]]
 }
+$centre_net setDoNotTouch $centre_held
 detailed_placement
-foreach entry $bank_buffers {
-    lassign $entry bank_buffer candidates bank_pin
-    set input [$bank_buffer findITerm A]
-    set best ""
-    foreach source $candidates {
-        $input disconnect
-        $input connect [output_net $source]
-        estimate_parasitics -placement
-        set miss [expr {abs([slow_arrival $bank_pin] - $bank_target)}]
-        if {$best eq "" || $miss < [lindex $best 1]} {
-            set best [list $source $miss]
-        }
-    }
-    $input disconnect
-    $input connect [output_net [lindex $best 0]]
-    $bank_buffer setDoNotTouch 1
-    [output_net $bank_buffer] setDoNotTouch 1
+estimate_parasitics -placement
 
-    # Pad a pair that still runs more than half a stage early
-    if {[slow_arrival $bank_pin] < $bank_target - $bank_stage / 4} {
-        add_pad clock_bank_pad $bank_buffer
+# Pad each pair up to its target
+set bank_pads 0
+foreach pair $bank_pairs {
+    lassign $pair pair_buffer clock_pins
+    set half_stage 10.0
+    for {set pads 0} {$pads < $bank_most_pads} {incr pads} {
+        set arrival [mean_slow_arrival $clock_pins]
+        if {$arrival >= $bank_target - $half_stage} break
+        add_pad clock_bank_pad $pair_buffer
         detailed_placement
         estimate_parasitics -placement
-        puts [format "Clock tree: one pad stage added ahead of %s" [$bank_buffer getName]]
+        set half_stage [expr {max(5.0, ([mean_slow_arrival $clock_pins] - $arrival) / 2)}]
+        incr bank_pads
     }
 }
-estimate_parasitics -placement
-foreach iterm $bank_pins_by_x {
-    set pin "[[$iterm getInst] getName]/clk"
+puts "Clock tree: $bank_pads pad stages ahead of the bank pairs"
+foreach pin $bank_clock_pins_by_x {
     puts [format "Clock tree: %s at %.1f ps against %.1f ps" $pin [slow_arrival $pin] $bank_target]
 }
 
@@ -507,6 +498,9 @@ foreach port {clk hclk} {
     puts "Clock tree: $port held with [llength $cells] cells and [llength $nets] nets"
 }
 
+# Stitch the chains again, one clock net after another
+source flow/top/scan_restitch.tcl
+
 # Read the constraints again, so that port delays count from the mean arrival of the built tree
 set clock_tree_built 1
 read_sdc constraints/tanana_xfr.sdc
@@ -519,6 +513,10 @@ estimate_parasitics -placement
 set setup_margin 10
 set hold_margin 10
 repair_design
+
+# Take out the repeaters that no path needs, and repair setup and hold
+source flow/top/repeater_recovery.tcl
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -5,6 +5,7 @@ read_db $results/scan.odb
 set mode func
 read_sdc constraints/tanana_xfr.sdc
 source $layer_rc_script
+set_wire_rc -signal -layers $signal_estimate_layers
 set_dont_use $layout_dont_use
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 
@@ -19,10 +20,12 @@ source flow/top/pins.tcl
 # Place again, driven by timing
 global_placement -timing_driven -skip_initial_place -density $placement_density
 
-# Buffer ports and repair slew and load, the scan enable included
+# Buffer ports, build the scan enable's tree, and repair slew and load
 # The port buffers land in the strip between the partitions and the die edge, beside the pins.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $repair_buffer
+source flow/top/scan_enable_tree.tcl
+estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 

@@ -11,3 +11,22 @@ set edge_strip_rows 8
 
 # Scan chains by clock
 set top_chain_counts {clk 8 hclk 1}
+
+# Repairs
+# Clock cells stay on the clock networks. Timing repair chose CKINVDCx20 as a data repeater for its
+# drive, but it loads its driver with 11 fF and takes 0.55 um2, twice a BUFx12f, so each such stage
+# costs more area and power than the buffers that serve data.
+set layout_dont_use [concat $layout_dont_use {CKINV*_ASAP7*}]
+
+# Wire estimates
+# Signal wires are priced on M6 and M5, the layers that the long buses take across the hub and over
+# the banks, in place of the platform's blend of the lower layers. The length repair spaces its
+# repeaters by that price, about 55 um on M6 against 30 um on the blend. Short nets gain little from
+# the lower price, because their wire delay is small either way.
+set signal_estimate_layers {M6 M5}
+
+# Repeater recovery after the clock tree
+# Repeaters come out of nets of at most eight loads whose paths keep 100 ps of setup slack. A net of
+# 270 um on M6 gains at most 76 ps from its repeaters, so such a net stays within its slack without them.
+set recovery_slack 100.0
+set recovery_loads 8

@@ -34,7 +34,8 @@ $(TOP)/scan.odb: $(TOP)/stamps/scan
 	@grep '^Scan swap:' $(dir $@)logs/scan_swap.log
 
 $(TOP)/stamps/place: $(TOP)/scan.odb $(TOP_VIEWS) $(TOP_SCRIPTS) flow/top/place.tcl flow/top/regions.tcl \
-		flow/top/scan_stitch.tcl flow/top/pins.tcl flow/top/paths.tcl constraints/tanana_xfr.sdc $(SETTINGS)
+		flow/top/scan_stitch.tcl flow/top/pins.tcl flow/top/paths.tcl flow/top/scan_enable_tree.tcl \
+		constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/stamps/place
@@ -101,14 +102,14 @@ check-floorplan-top-abstract: $(TOP_ABSTRACT)/floorplan.def $(PARTITION)/xfr_par
 
 PYTHON_EXE ?= python3
 TOP_BACKEND_SCRIPTS := flow/top/corners.tcl flow/top/insertion.tcl flow/top/summary.tcl flow/top/layout_constraints.tcl \
-	flow/top/settings.tcl
+	flow/top/partition_shares.tcl flow/top/settings.tcl
 
 .PHONY: cts-top route-top eco-top gds-top picture-routed-top
 
 # Clock tree and timing repair
 
 $(TOP)/stamps/cts: $(TOP)/placed.odb $(TOP_PARTITION_VIEWS) $(TOP_PARTITION_LATENCY) $(TOP_BACKEND_SCRIPTS) \
-		flow/top/cts.tcl constraints/tanana_xfr.sdc $(SETTINGS)
+		flow/top/cts.tcl flow/top/scan_restitch.tcl flow/top/repeater_recovery.tcl constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts
@@ -160,31 +161,3 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/routed.odb
 eco-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
-
-# Partition port budgets from both levels' clock trees
-# The partition's reference terms come from its routed database, the rest from the routed top. The
-# partition's constraints read the budgets file, so each round is started by hand.
-
-PARTITION_BUDGETS := constraints/xfr_partition_budgets.sdc
-
-.PHONY: budgets
-
-$(TOP)/stamps/budgets: $(TOP)/final.odb $(TOP)/final.spef $(PARTITION)/final.odb $(PARTITION)/final.spef $(TOP_PARTITION_VIEWS) \
-		scripts/partition_reference.tcl scripts/partition_budgets.tcl flow/partition/corners.tcl flow/top/corners.tcl \
-		constraints/tanana_xfr.sdc constraints/xfr_partition.sdc $(SETTINGS)
-	$(stamp)
-
-# Write the budgets beside the top's reports first, so that a failed check leaves the constraints as they were
-$(PARTITION_BUDGETS): $(TOP)/stamps/budgets
-	@mkdir -p $(TOP)/logs $(TOP)/reports
-	@echo "partition_reference.tcl for xfr_partition"
-	RESULTS=$(TOP)/ $(LAYOUT) scripts/partition_reference.tcl > $(TOP)/logs/partition_reference.log 2>&1
-	@$(STAGE_LOG_CHECK) $(TOP)/logs/partition_reference.log
-	@echo "partition_budgets.tcl for tanana_xfr"
-	RESULTS=$(TOP)/ BUDGET_FILE=$(TOP)/reports/$(notdir $@) $(LAYOUT) scripts/partition_budgets.tcl \
-		> $(TOP)/logs/partition_budgets.log 2>&1
-	@$(STAGE_LOG_CHECK) $(TOP)/logs/partition_budgets.log
-	@grep '^Budgets:' $(TOP)/logs/partition_budgets.log
-	cp $(TOP)/reports/$(notdir $@) $@
-
-budgets: $(PARTITION_BUDGETS)
