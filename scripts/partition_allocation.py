@@ -292,6 +292,9 @@ def write_shares(rows, path, table):
         if not row["top_max_ps"]:
             continue
         name = row["port"]
+        # The top's part of a microengine path is its port buffer and wire, held by the port budgets at the top
+        if name.startswith("me_"):
+            continue
         top_max = float(row["top_max_ps"])
         if row["direction"] == "input":
             top_min = float(row["top_min_ps"])
@@ -313,7 +316,8 @@ def write_shares(rows, path, table):
              "# allocation leaves it, so that repair holds the top to its own share rather than to the partition's",
              "# present slack. An input's figures count the model driver that the partition's budgets assume, so the",
              "# top's own driver and its wire are part of the top's share. Only the layout reads this file: sign-off",
-             "# and flat timing read the views as they are.",
+             "# and flat timing read the views as they are. The microengine ports are left out, because the top's",
+             "# part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.",
              "",
              "# Setup check at SS and FF, then hold check at SS and FF, of each input pin, ps",
              "set input_checks {"] + inputs + ["}", "",

@@ -402,10 +402,12 @@ while {1} {
 # clock, and the pair buffer at the top of the channel drives both banks' clock gates, so every pair
 # has the same structure whatever the placement. The register tree below the root is built anew for
 # each placement, so the banks' lead over the top's flops is set after it: pad stages go in ahead of
-# the pair buffer until the pair lies within half a stage of its target, 40 ps ahead of the mean of
+# the pair buffer until the pair lies within half a stage of its target, 25 ps ahead of the mean of
 # the top's flops. The lead eases the banks' input hold and gives the bank read to the push stations
-# the time that the request register to the banks loses.
-set bank_lead 40.0
+# the time that the request register to the banks loses. The banks are the earliest sinks, so the lead
+# adds to the clock spread: routed, the pairs led by 44 to 60 ps for a target of 40, and the spread
+# over both levels was 94 ps, so the target is 25 ps.
+set bank_lead 25.0
 set bank_most_pads 6
 set bank_target [expr {[mean_slow_arrival $flop_sample] - $bank_lead}]
 proc pin_name {iterm} {

@@ -5,7 +5,8 @@
 # allocation leaves it, so that repair holds the top to its own share rather than to the partition's
 # present slack. An input's figures count the model driver that the partition's budgets assume, so the
 # top's own driver and its wire are part of the top's share. Only the layout reads this file: sign-off
-# and flat timing read the views as they are.
+# and flat timing read the views as they are. The microengine ports are left out, because the top's
+# part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.
 
 # Setup check at SS and FF, then hold check at SS and FF, of each input pin, ps
 set input_checks {
@@ -18,151 +19,6 @@ set input_checks {
     {cmpl_thread[1]} 210.9 283.6 178.5 116.1
     {cmpl_thread[2]} 220.6 294.6 178.4 114.6
     {cmpl_valid} 188.0 264.4 191.3 126.5
-    {me_cmd_address[0]} 90.8 168.4 165.2 100.3
-    {me_cmd_address[1]} 88.6 166.8 166.1 100.8
-    {me_cmd_address[2]} 89.3 167.4 166.1 100.9
-    {me_cmd_address[3]} 87.0 166.1 167.3 101.4
-    {me_cmd_address[4]} 84.5 162.9 165.7 100.3
-    {me_cmd_address[5]} 84.6 164.6 169.5 103.1
-    {me_cmd_address[6]} 84.8 164.3 167.9 101.8
-    {me_cmd_address[7]} 83.5 162.3 167.8 102.1
-    {me_cmd_address[8]} 81.1 158.5 165.2 100.4
-    {me_cmd_address[9]} 88.7 165.5 165.3 100.9
-    {me_cmd_address[10]} 82.8 161.7 168.2 102.4
-    {me_cmd_address[11]} 87.7 164.2 164.6 100.4
-    {me_cmd_address[12]} 89.6 167.3 164.6 99.6
-    {me_cmd_address[13]} 84.2 163.7 168.1 101.9
-    {me_cmd_address[14]} 84.7 163.8 161.8 95.9
-    {me_cmd_beats[0]} 88.5 170.1 169.9 102.4
-    {me_cmd_beats[1]} 88.0 166.2 166.0 100.7
-    {me_cmd_beats[2]} 87.6 165.9 166.3 101.0
-    {me_cmd_offset[0]} 54.5 135.7 177.8 110.5
-    {me_cmd_offset[1]} 90.7 170.8 168.0 101.4
-    {me_cmd_offset[2]} 91.1 171.2 168.0 101.5
-    {me_cmd_offset[3]} 89.6 169.8 167.9 101.3
-    {me_cmd_offset[4]} 87.5 166.9 167.3 101.3
-    {me_cmd_offset[5]} 92.9 173.8 167.8 100.8
-    {me_cmd_offset[6]} 84.0 164.2 166.8 100.2
-    {me_cmd_offset[7]} 87.6 165.8 167.1 101.8
-    {me_cmd_signal[0]} 56.4 135.4 173.5 107.7
-    {me_cmd_signal[1]} 101.9 182.5 161.8 95.0
-    {me_cmd_signal[2]} 63.9 142.7 174.7 109.1
-    {me_cmd_signal[3]} 57.1 136.0 173.3 107.6
-    {me_cmd_thread[0]} 87.5 166.4 166.7 100.9
-    {me_cmd_thread[1]} 62.2 142.1 178.5 112.1
-    {me_cmd_thread[2]} 82.3 163.0 168.2 101.2
-    {me_cmd_valid} 197.3 270.6 159.7 97.8
-    {me_cmd_write} 60.9 140.2 178.7 112.7
-    {me_operand_a_address[0]} 141.6 213.8 152.0 90.6
-    {me_operand_a_address[1]} 139.8 212.5 154.1 92.3
-    {me_operand_a_address[2]} 167.4 240.4 146.2 84.1
-    {me_operand_a_address[3]} 168.0 241.0 148.1 85.9
-    {me_operand_a_address[4]} 133.0 205.2 156.2 94.7
-    {me_operand_a_address[5]} 142.6 214.7 155.2 93.8
-    {me_operand_a_address[6]} 130.1 202.5 154.5 92.9
-    {me_operand_b_address[0]} 156.0 228.2 161.7 100.3
-    {me_operand_b_address[1]} 158.2 230.0 160.7 100.1
-    {me_operand_b_address[2]} 177.7 249.9 160.2 98.9
-    {me_operand_b_address[3]} 169.3 241.3 161.3 100.1
-    {me_operand_b_address[4]} 131.3 203.4 166.8 105.8
-    {me_operand_b_address[5]} 140.5 211.6 161.9 101.5
-    {me_operand_b_address[6]} 131.0 202.3 172.9 112.2
-    {me_read_thread[0]} 111.6 183.1 159.7 98.8
-    {me_read_thread[1]} 113.0 184.6 158.7 97.7
-    {me_read_thread[2]} 112.9 184.6 160.9 99.9
-    {me_read_valid} 153.1 224.6 160.7 99.8
-    {me_read_word[0]} 115.3 187.2 161.7 100.4
-    {me_read_word[1]} 116.0 188.3 162.1 100.3
-    {me_read_word[2]} 100.2 171.6 164.0 103.3
-    {me_read_word[3]} 115.8 187.8 155.8 94.4
-    {me_read_word[4]} 117.0 189.3 156.1 94.4
-    {me_read_word[5]} 120.1 191.4 158.7 97.9
-    {me_signal_clear_mask[0]} 155.6 233.9 163.0 96.4
-    {me_signal_clear_mask[1]} 203.0 277.6 161.6 98.1
-    {me_signal_clear_mask[2]} 209.0 285.9 158.9 93.3
-    {me_signal_clear_mask[3]} 152.3 227.3 167.1 102.1
-    {me_signal_clear_mask[4]} 181.7 256.5 159.9 95.1
-    {me_signal_clear_mask[5]} 170.8 247.5 167.1 101.7
-    {me_signal_clear_mask[6]} 193.5 269.0 169.2 104.9
-    {me_signal_clear_mask[7]} 174.2 250.6 158.4 93.3
-    {me_signal_clear_mask[8]} 177.1 253.1 163.0 98.4
-    {me_signal_clear_mask[9]} 145.5 219.5 163.4 100.4
-    {me_signal_clear_mask[10]} 199.9 276.5 158.1 91.0
-    {me_signal_clear_mask[11]} 202.0 277.2 155.7 90.3
-    {me_signal_clear_mask[12]} 169.1 243.3 165.7 102.4
-    {me_signal_clear_mask[13]} 197.2 273.9 158.6 91.4
-    {me_signal_clear_mask[14]} 211.8 286.4 153.8 90.3
-    {me_signal_clear_mask[15]} 219.6 293.3 153.2 89.3
-    {me_signal_clear_thread[0]} 227.3 300.9 149.3 86.0
-    {me_signal_clear_thread[1]} 226.9 300.2 148.6 85.7
-    {me_signal_clear_thread[2]} 242.0 314.3 138.4 76.9
-    {me_signal_clear_valid} 243.4 315.9 138.7 77.1
-    {me_signal_wait_mask[0]} 128.3 204.6 157.2 92.0
-    {me_signal_wait_mask[1]} 148.3 224.7 164.9 99.7
-    {me_signal_wait_mask[2]} 170.8 249.1 156.1 89.0
-    {me_signal_wait_mask[3]} 132.8 211.1 168.8 101.7
-    {me_signal_wait_mask[4]} 155.8 231.3 156.1 91.6
-    {me_signal_wait_mask[5]} 148.6 226.0 159.2 93.0
-    {me_signal_wait_mask[6]} 187.8 263.9 150.8 85.7
-    {me_signal_wait_mask[7]} 160.7 235.6 148.3 84.3
-    {me_signal_wait_mask[8]} 196.7 273.9 151.5 85.5
-    {me_signal_wait_mask[9]} 126.3 203.9 167.6 101.2
-    {me_signal_wait_mask[10]} 152.2 233.1 158.8 91.7
-    {me_signal_wait_mask[11]} 139.5 212.5 161.2 99.0
-    {me_signal_wait_mask[12]} 137.1 211.4 159.5 96.1
-    {me_signal_wait_mask[13]} 162.1 237.5 152.0 88.5
-    {me_signal_wait_mask[14]} 190.1 265.7 152.4 87.8
-    {me_signal_wait_mask[15]} 162.2 237.9 159.7 95.0
-    {me_signal_wait_thread[0]} 219.1 294.1 151.9 86.6
-    {me_signal_wait_thread[1]} 220.6 295.5 147.7 82.7
-    {me_signal_wait_thread[2]} 233.8 308.3 143.5 80.0
-    {me_signal_wait_valid} 232.3 306.9 144.4 81.7
-    {me_write_byte_enable[0]} 103.6 175.4 164.8 103.8
-    {me_write_byte_enable[1]} 92.7 165.7 164.3 102.1
-    {me_write_byte_enable[2]} 88.5 161.3 166.9 104.8
-    {me_write_byte_enable[3]} 104.4 176.6 165.6 104.1
-    {me_write_data[0]} 105.4 177.8 161.3 99.6
-    {me_write_data[1]} 91.8 164.3 166.6 104.8
-    {me_write_data[2]} 106.0 178.6 161.9 100.1
-    {me_write_data[3]} 106.4 178.2 165.2 104.0
-    {me_write_data[4]} 93.4 165.7 166.4 104.8
-    {me_write_data[5]} 99.9 171.3 164.1 103.3
-    {me_write_data[6]} 107.2 179.8 163.4 101.4
-    {me_write_data[7]} 106.9 179.9 162.7 100.5
-    {me_write_data[8]} 102.9 175.5 162.0 100.1
-    {me_write_data[9]} 98.9 171.2 162.4 100.7
-    {me_write_data[10]} 98.3 171.9 166.4 103.5
-    {me_write_data[11]} 94.3 166.9 163.4 101.6
-    {me_write_data[12]} 99.8 172.4 163.3 101.3
-    {me_write_data[13]} 106.9 179.9 166.0 103.7
-    {me_write_data[14]} 93.2 165.9 173.2 111.1
-    {me_write_data[15]} 107.5 180.2 165.9 103.8
-    {me_write_data[16]} 90.2 162.4 167.1 105.4
-    {me_write_data[17]} 109.1 181.0 162.6 101.3
-    {me_write_data[18]} 100.5 172.9 162.9 101.2
-    {me_write_data[19]} 99.4 172.0 163.3 101.3
-    {me_write_data[20]} 104.8 177.2 165.9 104.1
-    {me_write_data[21]} 107.5 179.9 161.1 99.4
-    {me_write_data[22]} 106.8 179.8 165.9 103.6
-    {me_write_data[23]} 94.5 167.3 162.3 100.2
-    {me_write_data[24]} 104.1 176.3 165.6 104.0
-    {me_write_data[25]} 96.3 168.4 165.1 103.6
-    {me_write_data[26]} 104.0 176.7 166.2 104.2
-    {me_write_data[27]} 107.9 180.2 165.4 103.7
-    {me_write_data[28]} 96.7 169.1 163.3 101.6
-    {me_write_data[29]} 97.0 169.3 165.3 103.6
-    {me_write_data[30]} 89.6 161.7 166.6 105.1
-    {me_write_data[31]} 91.3 163.7 173.0 111.3
-    {me_write_thread[0]} 105.9 178.3 163.0 101.3
-    {me_write_thread[1]} 112.2 184.6 162.1 100.5
-    {me_write_thread[2]} 106.8 179.7 162.2 100.1
-    {me_write_valid} 183.1 253.8 146.3 86.2
-    {me_write_word[0]} 103.5 176.2 165.5 103.6
-    {me_write_word[1]} 88.8 161.2 167.0 105.3
-    {me_write_word[2]} 102.6 174.6 161.6 100.1
-    {me_write_word[3]} 104.2 176.5 165.1 103.7
-    {me_write_word[4]} 117.8 190.6 162.1 99.9
-    {me_write_word[5]} 98.7 171.3 164.5 102.5
     {pull_request_beat[0]} 212.7 293.9 183.2 116.7
     {pull_request_beat[1]} 227.0 305.2 184.6 116.3
     {pull_request_beat[2]} 222.1 299.8 174.7 110.2
@@ -358,113 +214,6 @@ set output_delays {
     {cmd_thread[2]} 496.7 435.2 197.1 130.0
     {cmd_valid} 554.4 492.9 197.4 130.3
     {cmd_write} 489.5 428.0 214.4 147.3
-    {me_access_ready} 494.0 432.5 202.9 135.8
-    {me_cmd_ready} 478.6 417.1 199.5 132.4
-    {me_operand_a_data[0]} 583.1 521.6 213.4 146.3
-    {me_operand_a_data[1]} 587.7 526.2 219.6 149.1
-    {me_operand_a_data[2]} 578.6 517.1 207.0 139.9
-    {me_operand_a_data[3]} 576.6 515.1 211.2 145.4
-    {me_operand_a_data[4]} 597.1 535.6 218.6 151.5
-    {me_operand_a_data[5]} 574.8 513.3 213.8 146.7
-    {me_operand_a_data[6]} 584.8 523.3 216.1 149.0
-    {me_operand_a_data[7]} 579.9 518.4 212.7 145.6
-    {me_operand_a_data[8]} 583.7 522.2 219.3 152.2
-    {me_operand_a_data[9]} 577.2 515.7 213.9 146.8
-    {me_operand_a_data[10]} 582.5 521.0 218.9 151.8
-    {me_operand_a_data[11]} 578.8 517.3 217.0 151.2
-    {me_operand_a_data[12]} 577.6 516.1 213.8 146.7
-    {me_operand_a_data[13]} 587.1 525.6 213.4 146.3
-    {me_operand_a_data[14]} 579.6 518.1 216.7 149.6
-    {me_operand_a_data[15]} 575.9 514.4 220.6 150.1
-    {me_operand_a_data[16]} 574.2 512.7 212.1 145.0
-    {me_operand_a_data[17]} 580.1 518.6 215.6 148.5
-    {me_operand_a_data[18]} 578.0 516.5 212.3 141.8
-    {me_operand_a_data[19]} 572.5 511.0 215.0 147.9
-    {me_operand_a_data[20]} 581.2 519.7 217.0 149.9
-    {me_operand_a_data[21]} 579.2 517.7 216.1 149.0
-    {me_operand_a_data[22]} 573.5 512.0 211.3 144.2
-    {me_operand_a_data[23]} 574.4 512.9 215.9 148.8
-    {me_operand_a_data[24]} 573.2 511.7 214.9 147.8
-    {me_operand_a_data[25]} 579.4 517.9 222.6 155.5
-    {me_operand_a_data[26]} 578.2 516.7 212.7 145.6
-    {me_operand_a_data[27]} 575.0 513.5 212.1 145.0
-    {me_operand_a_data[28]} 576.0 514.5 212.2 145.1
-    {me_operand_a_data[29]} 580.5 519.0 216.3 149.2
-    {me_operand_a_data[30]} 574.5 513.0 214.4 147.3
-    {me_operand_a_data[31]} 574.0 512.5 210.4 148.0
-    {me_operand_b_data[0]} 583.1 521.6 217.2 150.1
-    {me_operand_b_data[1]} 582.9 521.4 216.0 148.9
-    {me_operand_b_data[2]} 591.5 530.0 211.6 145.8
-    {me_operand_b_data[3]} 577.9 516.4 213.5 146.4
-    {me_operand_b_data[4]} 586.1 524.6 212.3 145.2
-    {me_operand_b_data[5]} 582.8 521.3 214.3 147.2
-    {me_operand_b_data[6]} 589.6 528.1 210.1 143.0
-    {me_operand_b_data[7]} 595.6 534.1 215.6 148.5
-    {me_operand_b_data[8]} 583.4 521.9 215.0 147.9
-    {me_operand_b_data[9]} 583.5 522.0 216.1 149.0
-    {me_operand_b_data[10]} 582.2 520.7 214.7 147.6
-    {me_operand_b_data[11]} 589.8 528.3 215.0 149.2
-    {me_operand_b_data[12]} 585.1 523.6 215.0 147.9
-    {me_operand_b_data[13]} 589.3 527.8 221.9 154.8
-    {me_operand_b_data[14]} 585.7 524.2 222.9 155.8
-    {me_operand_b_data[15]} 587.4 525.9 216.7 149.6
-    {me_operand_b_data[16]} 576.3 514.8 210.1 143.0
-    {me_operand_b_data[17]} 579.6 518.1 214.2 147.1
-    {me_operand_b_data[18]} 576.6 515.1 214.4 147.3
-    {me_operand_b_data[19]} 577.4 515.9 216.4 149.3
-    {me_operand_b_data[20]} 578.8 517.3 216.9 149.8
-    {me_operand_b_data[21]} 580.8 519.3 218.5 151.4
-    {me_operand_b_data[22]} 581.2 519.7 219.9 149.4
-    {me_operand_b_data[23]} 577.8 516.3 216.9 149.8
-    {me_operand_b_data[24]} 581.9 520.4 216.2 149.1
-    {me_operand_b_data[25]} 585.6 524.1 217.5 150.4
-    {me_operand_b_data[26]} 583.5 522.0 213.2 146.1
-    {me_operand_b_data[27]} 578.8 517.3 215.9 148.8
-    {me_operand_b_data[28]} 581.2 519.7 219.5 152.4
-    {me_operand_b_data[29]} 576.6 515.1 216.3 149.2
-    {me_operand_b_data[30]} 576.6 515.1 215.6 148.5
-    {me_operand_b_data[31]} 587.0 525.5 210.1 143.0
-    {me_read_data[0]} 467.7 406.2 191.7 124.6
-    {me_read_data[1]} 471.0 409.5 193.4 126.3
-    {me_read_data[2]} 469.4 407.9 192.7 125.6
-    {me_read_data[3]} 471.4 409.9 193.3 126.2
-    {me_read_data[4]} 472.5 411.0 193.7 126.6
-    {me_read_data[5]} 468.6 407.1 192.4 125.3
-    {me_read_data[6]} 469.0 407.5 192.5 125.4
-    {me_read_data[7]} 466.9 405.4 191.5 124.4
-    {me_read_data[8]} 468.8 407.3 192.4 125.3
-    {me_read_data[9]} 467.3 405.8 191.7 124.6
-    {me_read_data[10]} 465.7 404.2 191.1 124.0
-    {me_read_data[11]} 467.3 405.8 191.7 124.6
-    {me_read_data[12]} 470.4 408.9 193.1 126.0
-    {me_read_data[13]} 467.9 406.4 192.1 125.0
-    {me_read_data[14]} 469.5 408.0 192.7 125.6
-    {me_read_data[15]} 469.7 408.2 192.8 125.7
-    {me_read_data[16]} 472.4 410.9 193.8 126.7
-    {me_read_data[17]} 471.3 409.8 193.3 126.2
-    {me_read_data[18]} 469.1 407.6 192.6 125.5
-    {me_read_data[19]} 471.2 409.7 192.9 125.8
-    {me_read_data[20]} 471.3 409.8 193.2 126.1
-    {me_read_data[21]} 469.6 408.1 192.7 125.6
-    {me_read_data[22]} 469.4 407.9 192.5 125.4
-    {me_read_data[23]} 468.3 406.8 192.3 125.2
-    {me_read_data[24]} 472.8 411.3 194.1 127.0
-    {me_read_data[25]} 468.8 407.3 192.5 125.4
-    {me_read_data[26]} 474.3 412.8 194.5 127.4
-    {me_read_data[27]} 468.9 407.4 192.5 125.4
-    {me_read_data[28]} 466.0 404.5 191.1 124.0
-    {me_read_data[29]} 466.8 405.3 191.4 124.3
-    {me_read_data[30]} 470.9 409.4 193.3 126.2
-    {me_read_data[31]} 472.1 410.6 193.7 126.6
-    {me_read_data_valid} 488.2 426.7 201.4 134.3
-    {me_wake[0]} 515.8 454.3 209.0 141.9
-    {me_wake[1]} 516.3 454.8 209.6 142.5
-    {me_wake[2]} 482.3 420.8 199.2 132.1
-    {me_wake[3]} 515.7 454.2 209.5 142.4
-    {me_wake[4]} 512.5 451.0 208.0 140.9
-    {me_wake[5]} 518.8 457.3 209.9 142.8
-    {me_wake[6]} 511.8 450.3 208.8 141.7
-    {me_wake[7]} 497.5 436.0 204.5 137.4
     {pull_data[0]} 607.0 545.5 220.2 153.1
     {pull_data[1]} 590.6 529.1 217.4 150.3
     {pull_data[2]} 611.3 549.8 228.5 161.4
@@ -596,12 +345,6 @@ set output_delays {
     {pull_valid} 480.5 419.0 197.2 130.1
 }
 
-# Late delay at SS and FF of each straight path from an input pin to an output pin, ps
-set straight_delays {
-    rst_n {me_access_ready} 145.6 219.6
-    rst_n {me_cmd_ready} 138.3 212.3
-}
-
 # Set the boundary figures of every partition
 # The cell derates of the top's constraints multiply a set delay too, so each delay is divided by them.
 set late_derate 1.05
@@ -622,11 +365,5 @@ foreach partition [get_cells * -filter "ref_name == xfr_partition"] {
         set_assigned_delay -cell -max -scene FF -from $clock_pin -to $pin [expr {$late_fast / $late_derate}]
         set_assigned_delay -cell -min -scene SS -from $clock_pin -to $pin [expr {$early_slow / $early_derate}]
         set_assigned_delay -cell -min -scene FF -from $clock_pin -to $pin [expr {$early_fast / $early_derate}]
-    }
-    foreach {source port late_slow late_fast} $straight_delays {
-        set source_pin [get_pins $name/$source]
-        set pin [get_pins $name/$port]
-        set_assigned_delay -cell -max -scene SS -from $source_pin -to $pin [expr {$late_slow / $late_derate}]
-        set_assigned_delay -cell -max -scene FF -from $source_pin -to $pin [expr {$late_fast / $late_derate}]
     }
 }
