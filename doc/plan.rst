@@ -1027,8 +1027,9 @@ arrival at the partition's registers, which the clock plan puts equal to the
 top's. The figures below are first estimates from the planned distances, with
 100 ps of clock-to-output for a top register, 25 ps of setup, 40 ps for the
 top's capture multiplexer and 0.7 ps per um of buffered wire at the slow
-corner. Once the top was routed, an allocation of each boundary path between
-the two levels replaced them.
+corner. Once the top was routed, the budgets measured on it replaced them,
+and the partition is built on the third round of those. An allocation of each
+boundary path between the two levels now fixes what each level may take.
 
 .. list-table::
    :header-rows: 1
@@ -1073,7 +1074,7 @@ the two levels replaced them.
 
 The min budgets of 0 ps let data change at the mean clock edge. Hold across
 the boundary is checked in the flat timing of both levels at the fast corner,
-and the allocation sets the min figures too.
+and the measured budgets set the min figures too.
 
 The top's time on a boundary path is measured in the partition's own frame.
 The top's clock arrival at the partition's clock pin on that path is taken
@@ -1151,25 +1152,42 @@ paths 8 to 10 ps better than the layout's timer on the release 1.0 layouts.
        release 1.0 partition.
 
 ``make budgets`` writes three files from the table with
-``scripts/partition_allocation.py``. ``constraints/xfr_partition_budgets.sdc``
-gives the partition each port's delays as the top's share, with the guard
-band added to a largest delay and taken off a least one, and the drivers and
-loads of the table. The partition's ``func`` constraints read it in place of
-the estimates. ``signoff/xfr_partition.ports.toml`` repeats its figures for
-sign-off. ``flow/top/partition_shares.tcl`` holds the top to its share in
-layout. It sets the partition view's setup and hold checks at each input and
-its clock-to-output delays at each output, at both corners, so that the
-partition appears to take exactly the period less the top's share. The top's
-repair then works to its share at every partition pin, its own drivers
-included. Sign-off and flat timing read the views as they are.
+``scripts/partition_allocation.py``. Two go into ``build/allocation``: a
+budgets file that gives the partition each port's delays as the top's share,
+with the guard band added to a largest delay and taken off a least one, and
+its sign-off port entries. The third, ``flow/top/partition_shares.tcl``,
+holds the top to its share in layout. It sets the partition view's setup
+check at each spine input and its late clock-to-output delay at each spine
+output, at both corners, so that the partition appears to take exactly the
+period less the top's share, and the top's repair works to its share at
+every such pin, its own drivers included. Sign-off and flat timing read the
+views as they are.
+
+Three kinds of pin keep the views' own figures in layout. The microengine
+and scan pins join the top's ports through a port buffer and a wire, which
+the specification's port budgets at the top's edge already hold. Held to its
+share, the top missed the ``me<p>_`` output budgets by 48 ps and padded the
+scan inputs with six hold buffers each. Hold keeps the views' checks at
+every pin: held to its least share, the top padded each ``push_data`` path,
+1,802 hold buffers in all, for a margin that the views' checks and the
+partition's own hold repair already give.
+
+The partition is built and signed off on the measured budgets of round 3
+(``constraints/xfr_partition_budgets.sdc`` and
+``signoff/xfr_partition.ports.toml``), and ``make allocation-check`` shows
+with sign-off's slack check that it meets the allocation's budgets as well,
+in both modes at SS and FF. A partition rebuilt on the allocation's budgets
+met timing but failed sign-off on its static drop (0.62% on VDD against
+0.5%, at a clock leaf buffer near its north edge) and on one input,
+``me_signal_clear_mask[3]``, whose port buffer the repair had removed, so it
+was not taken.
 
 The paths from ``rst_n`` to ``me_cmd_ready`` and ``me_access_ready`` run
 through the partition in one cycle of the top, so each is bounded as one
 path, from the top's driver at ``rst_n`` to the top's requirement at the
 output, rather than by the sum of an input and an output budget. Its bound is
 the time that the top leaves the partition, less the guard band, plus the two
-port delays. The layout takes every least delay above 0 as 0, so that hold is
-repaired for scan shift too, while sign-off reads the allocated figures.
+port delays.
 
 Budget check
 ~~~~~~~~~~~~

@@ -5,13 +5,19 @@ PARTITION_BUDGETS := constraints/xfr_partition_budgets.sdc
 PARTITION_PORTS := signoff/xfr_partition.ports.toml
 PARTITION_SHARES := flow/top/partition_shares.tcl
 
-.PHONY: budgets budget-measure budget-check allocation
+.PHONY: budgets budget-measure budget-check allocation allocation-check
 
 # Write the partition's budgets, its sign-off entries and the top's shares from the allocation
 # The files are committed, and the partition's constraints read them, so they are written only on request.
+# The partition keeps the measured budgets of round 3, which it was built and signed off on, and the allocation's
+# budgets are written into the build for allocation-check, which shows that the partition meets them too.
+ALLOCATION_BUDGETS ?= $(BUILD)/allocation
+
 budgets:
-	python3 scripts/partition_allocation.py write $(PARTITION_ALLOCATION) --budgets $(PARTITION_BUDGETS) \
-		--ports $(PARTITION_PORTS) --shares $(PARTITION_SHARES)
+	@mkdir -p $(ALLOCATION_BUDGETS)
+	python3 scripts/partition_allocation.py write $(PARTITION_ALLOCATION) \
+		--budgets $(ALLOCATION_BUDGETS)/xfr_partition_budgets.sdc --ports $(ALLOCATION_BUDGETS)/xfr_partition.ports.toml \
+		--shares $(PARTITION_SHARES)
 
 # Layouts that the check reads, by default the final ones of this build
 BUDGET_CHECK ?= $(BUILD)/budget_check
@@ -58,6 +64,18 @@ budget-check: budget-measure
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		ok = report["verdict"] in ("PASS", "PARTIAL") and report["checks"].get("slack", {}).get("status") == "pass"; \
 		print("budget check:", "PASS" if ok else "FAIL"); sys.exit(0 if ok else 1)' $(BUDGET_CHECK)/signoff/report.json
+
+# Time the partition against its allocation in both modes at every corner, with sign-off's slack check alone
+allocation-check: budgets
+	@mkdir -p $(ALLOCATION_BUDGETS)/logs
+	@echo "signoff slack of xfr_partition against its allocation"
+	signoff run signoff/xfr_partition_budget_check.toml --only slack -j $(THREADS) --out $(ALLOCATION_BUDGETS)/signoff \
+		-D partition=$(BUDGET_CHECK_PARTITION) -D budgets=$(ALLOCATION_BUDGETS) \
+		-D budget_sdc=$(ALLOCATION_BUDGETS)/xfr_partition_budgets.sdc > $(ALLOCATION_BUDGETS)/logs/signoff.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) |^ +(fail|note)|^SIGNOFF' $(ALLOCATION_BUDGETS)/logs/signoff.log || true
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		ok = report["verdict"] in ("PASS", "PARTIAL") and report["checks"].get("slack", {}).get("status") == "pass"; \
+		print("allocation check:", "PASS" if ok else "FAIL"); sys.exit(0 if ok else 1)' $(ALLOCATION_BUDGETS)/signoff/report.json
 
 # Split each path's slack on the measured layouts into a new allocation table, for a deliberate new freeze
 # The partition's slack is taken against the committed budgets, whose drivers the first round of measurement keeps.

@@ -292,8 +292,8 @@ def write_shares(rows, path, table):
         if not row["top_max_ps"]:
             continue
         name = row["port"]
-        # The top's part of a microengine path is its port buffer and wire, held by the port budgets at the top
-        if name.startswith("me_"):
+        # The top's part of a microengine or scan path is its port buffer and wire, held by the port budgets at the top
+        if name.startswith(("me_", "scan_in", "scan_out")):
             continue
         top_max = float(row["top_max_ps"])
         if row["direction"] == "input":
@@ -316,8 +316,11 @@ def write_shares(rows, path, table):
              "# allocation leaves it, so that repair holds the top to its own share rather than to the partition's",
              "# present slack. An input's figures count the model driver that the partition's budgets assume, so the",
              "# top's own driver and its wire are part of the top's share. Only the layout reads this file: sign-off",
-             "# and flat timing read the views as they are. The microengine ports are left out, because the top's",
-             "# part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.",
+             "# and flat timing read the views as they are. The microengine and scan ports are left out, because the",
+             "# top's part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.",
+             "# Hold keeps the views' own checks: held to its least share, the top padded each push_data path, 1,802",
+             "# hold buffers, for a guard that the views' checks and the partition's own hold repair already give.",
+             "# The lists keep the table's hold figures beside the setup figures.",
              "",
              "# Setup check at SS and FF, then hold check at SS and FF, of each input pin, ps",
              "set input_checks {"] + inputs + ["}", "",
@@ -337,15 +340,11 @@ def write_shares(rows, path, table):
               "        set pin [get_pins $name/$port]",
               "        set_assigned_check -setup -scene SS -from $clock_pin -to $pin $setup_slow",
               "        set_assigned_check -setup -scene FF -from $clock_pin -to $pin $setup_fast",
-              "        set_assigned_check -hold -scene SS -from $clock_pin -to $pin $hold_slow",
-              "        set_assigned_check -hold -scene FF -from $clock_pin -to $pin $hold_fast",
               "    }",
               "    foreach {port late_slow late_fast early_slow early_fast} $output_delays {",
               "        set pin [get_pins $name/$port]",
               "        set_assigned_delay -cell -max -scene SS -from $clock_pin -to $pin [expr {$late_slow / $late_derate}]",
               "        set_assigned_delay -cell -max -scene FF -from $clock_pin -to $pin [expr {$late_fast / $late_derate}]",
-              "        set_assigned_delay -cell -min -scene SS -from $clock_pin -to $pin [expr {$early_slow / $early_derate}]",
-              "        set_assigned_delay -cell -min -scene FF -from $clock_pin -to $pin [expr {$early_fast / $early_derate}]",
               "    }"]
     if straight:
         lines += ["    foreach {source port late_slow late_fast} $straight_delays {",

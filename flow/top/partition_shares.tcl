@@ -5,8 +5,11 @@
 # allocation leaves it, so that repair holds the top to its own share rather than to the partition's
 # present slack. An input's figures count the model driver that the partition's budgets assume, so the
 # top's own driver and its wire are part of the top's share. Only the layout reads this file: sign-off
-# and flat timing read the views as they are. The microengine ports are left out, because the top's
-# part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.
+# and flat timing read the views as they are. The microengine and scan ports are left out, because the
+# top's part of their paths is its port buffer and wire, which the port budgets at the top's edge hold.
+# Hold keeps the views' own checks: held to its least share, the top padded each push_data path, 1,802
+# hold buffers, for a guard that the views' checks and the partition's own hold repair already give.
+# The lists keep the table's hold figures beside the setup figures.
 
 # Setup check at SS and FF, then hold check at SS and FF, of each input pin, ps
 set input_checks {
@@ -174,14 +177,6 @@ set input_checks {
     {push_last} 221.1 294.9 176.2 112.5
     {push_valid} 230.4 305.1 174.2 111.7
     {rst_n} 357.0 431.0 189.7 126.5
-    {scan_in[0]} -27.3 52.9 200.5 134.2
-    {scan_in[1]} -10.4 72.4 191.6 123.7
-    {scan_in[2]} -9.2 77.8 193.0 122.7
-    {scan_in[3]} 6.7 90.2 191.5 123.3
-    {scan_in[4]} -7.3 73.8 181.7 114.9
-    {scan_in[5]} -8.3 76.6 184.3 115.1
-    {scan_in[6]} 14.2 95.7 176.2 109.0
-    {scan_in[7]} 4.0 84.6 186.2 119.8
 }
 
 # Late clock to output delay at SS and FF, then early delay at SS and FF, of each output pin, ps
@@ -356,14 +351,10 @@ foreach partition [get_cells * -filter "ref_name == xfr_partition"] {
         set pin [get_pins $name/$port]
         set_assigned_check -setup -scene SS -from $clock_pin -to $pin $setup_slow
         set_assigned_check -setup -scene FF -from $clock_pin -to $pin $setup_fast
-        set_assigned_check -hold -scene SS -from $clock_pin -to $pin $hold_slow
-        set_assigned_check -hold -scene FF -from $clock_pin -to $pin $hold_fast
     }
     foreach {port late_slow late_fast early_slow early_fast} $output_delays {
         set pin [get_pins $name/$port]
         set_assigned_delay -cell -max -scene SS -from $clock_pin -to $pin [expr {$late_slow / $late_derate}]
         set_assigned_delay -cell -max -scene FF -from $clock_pin -to $pin [expr {$late_fast / $late_derate}]
-        set_assigned_delay -cell -min -scene SS -from $clock_pin -to $pin [expr {$early_slow / $early_derate}]
-        set_assigned_delay -cell -min -scene FF -from $clock_pin -to $pin [expr {$early_fast / $early_derate}]
     }
 }
