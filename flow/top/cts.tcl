@@ -11,6 +11,7 @@ source flow/top/layout_constraints.tcl
 source $layer_rc_script
 set_wire_rc -signal -layers $signal_estimate_layers
 set_dont_use $layout_dont_use
+set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 set reports $results/reports
 file mkdir $reports
@@ -368,10 +369,12 @@ puts [format "Clock tree: %d clock gates moved to earlier tree nets and %d padde
 # Balance the top's flops against the partition flops at the slow corner
 # The top's flops should be clocked L after the partition pins. The side that runs early gets one
 # more buffer at a time, at its root, until the offset is within the tolerance or changes sign.
-# The bank buffers hung on the tree below, its repair and the extracted wires then bring the top's
-# flops 15 to 19 ps later than this balance reads, so the balance aims that much early.
+# With the banks hung on the register tree, its repair and the extracted wires brought the top's flops
+# 15 to 19 ps later than this balance read, and the balance aimed that much early. Fed from the centre
+# node, the banks no longer load the register tree, and the routed flops came within 4 ps of this
+# reading, so the balance aims at L itself.
 set balance_tolerance 10.0
-set extraction_allowance 17.0
+set extraction_allowance 0.0
 set mean_latency [lindex [dict get $latency SS] 1]
 set pads 0
 while {1} {

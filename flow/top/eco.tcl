@@ -11,6 +11,7 @@ read_sdc constraints/tanana_xfr.sdc
 source flow/top/layout_constraints.tcl
 source $layer_rc_script
 set_dont_use $layout_dont_use
+set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 set reports $results/reports
 file mkdir $reports

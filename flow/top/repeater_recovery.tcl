@@ -5,22 +5,30 @@
 # of wire delay without them (half of r c L squared, 11.9 ohm and 0.176 fF a micron), so the repeaters
 # of a net with few loads whose every path keeps more than the recovery slack are taken out, and setup
 # repair then buffers again only what misses. Nets with many loads keep their trees, which serve slew
-# and load more than length.
+# and load more than length, and so does a net that would break a slew or load limit without them.
 set block [ord::get_db_block]
+set recovery_names {^(max_length|rebuffer|load_slew)[0-9]+$}
 
-# Count the loads below an inserted cell that are not inserted cells themselves
-proc real_loads {inst} {
-    set count 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+proc is_repeater {inst} {
+    expr {[regexp $::recovery_names [$inst getName]] && ![$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]}
+}
+
+# List the pins below an inserted cell that are not on inserted cells themselves
+proc real_load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
-        if {[regexp $::recovery_names [$load getName]]} {
-            incr count [real_loads $load]
+        if {[is_repeater $load]} {
+            lappend pins {*}[real_load_pins [[$load findITerm Y] getNet]]
         } else {
-            incr count
+            lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
         }
     }
-    return $count
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return $pins
 }
 
 # Find the real driver's net of an inserted cell, through the inserted cells above it
@@ -33,7 +41,7 @@ proc repeater_root {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp $::recovery_names [$driver getName]]} {
+        if {$driver eq "" || ![is_repeater $driver]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -41,43 +49,58 @@ proc repeater_root {inst} {
 }
 
 # Collect the repeaters of each original net with their worst setup slack
-set recovery_names {^(max_length|rebuffer|load_slew)[0-9]+$}
 set groups [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp $recovery_names [$inst getName]] || [$inst isDoNotTouch]} continue
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {![is_repeater $inst]} continue
     set slack [get_property [get_pins "[$inst getName]/Y"] slack_max]
     dict lappend groups [[repeater_root $inst] getName] [list [$inst getName] $slack]
 }
 
-# Count the real loads of each group's net
-set group_loads [dict create]
+# Choose the nets with few loads and slack to spare
+set candidates [dict create]
+set pin_group [dict create]
 dict for {net entries} $groups {
-    set count 0
-    foreach iterm [[$block findNet $net] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set load [$iterm getInst]
-        if {[regexp $recovery_names [$load getName]]} {
-            incr count [real_loads $load]
-        } else {
-            incr count
+    set root [$block findNet $net]
+    set pins [real_load_pins $root]
+    set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    if {$worst <= $recovery_slack || [llength $pins] > $recovery_loads} continue
+    dict set candidates $net [lmap entry $entries {lindex $entry 0}]
+    foreach pin $pins {
+        dict set pin_group $pin $net
+    }
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set pin_group "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net
         }
     }
-    dict set group_loads $net $count
 }
 
-# Remove the repeaters of the nets with slack to spare
+# Try them all out, and keep the repeaters of the nets that would break a limit
+# The trial holds slews to the recovery limit, well under the cells' own, because the estimate prices
+# the wires on M6 and M5 and a routed net may run lower.
+begin_trial
+remove_buffers [get_cells [concat {*}[dict values $candidates]]]
+set_max_transition $recovery_slew [current_design]
+estimate_parasitics -placement
+with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -violators -no_line_splits }
+end_trial -undo
+set breaking [dict create]
+foreach line [split $limit_text "\n"] {
+    set pin [string map {\\ {}} [lindex $line 0]]
+    if {[dict exists $pin_group $pin]} {
+        dict set breaking [dict get $pin_group $pin] 1
+    }
+}
+
+# Remove the repeaters of the nets that keep within their limits
 set removed {}
-set kept 0
-dict for {net entries} $groups {
-    set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-    if {$worst > $recovery_slack && [dict get $group_loads $net] <= $recovery_loads} {
-        lappend removed {*}[lmap entry $entries {lindex $entry 0}]
-    } else {
-        incr kept [llength $entries]
+dict for {net names} $candidates {
+    if {![dict exists $breaking $net]} {
+        lappend removed {*}$names
     }
 }
 if {[llength $removed]} {
     remove_buffers [get_cells $removed]
 }
-puts "Repeater recovery: [llength $removed] repeaters removed from nets with more than $recovery_slack ps, $kept kept"
+puts "Repeater recovery: [llength $removed] repeaters removed from [expr {[dict size $candidates] - [dict size $breaking]}]\
+    nets with more than $recovery_slack ps, [dict size $breaking] nets kept for their slew or load"

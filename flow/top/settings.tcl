@@ -30,3 +30,9 @@ set signal_estimate_layers {M6 M5}
 # 270 um on M6 gains at most 76 ps from its repeaters, so such a net stays within its slack without them.
 set recovery_slack 100.0
 set recovery_loads 8
+
+# A net keeps its repeaters where, without them, a pin's estimated slew would pass 120 ps, about half
+# of the banks' 227 ps limit, since routing may run a net on lower layers than the estimate prices.
+# Without this limit, a net into a bank's write data pin reached 645 ps routed. At 150 ps, routed
+# slews reached 271 ps and setup missed by 113 ps before the ECO, which then added 8,273 buffers.
+set recovery_slew 120.0
