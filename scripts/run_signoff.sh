@@ -39,6 +39,10 @@ step checks make checks
 step flat-timing make flat-timing
 step clock-report make clock-report
 
+# The partition against its allocation, and the top's buffer census and power by class
+step allocation-check make allocation-check
+step power-report make power-report
+
 # Hand-off views of both levels, with their manifest
 step handoff make handoff
 
