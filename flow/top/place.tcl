@@ -9,8 +9,8 @@ set_wire_rc -signal -layers $signal_estimate_layers
 set_dont_use $layout_dont_use
 
 # Keep every port's buffer through the repairs
-# Timing repair takes out a buffer that does not pay for itself, and left ahb_hwrite with none, which
-# sign-off fails because a port must meet a buffer before logic.
+# Timing repair may take out a buffer that does not pay for itself, and sign-off fails a port that
+# meets logic before a buffer.
 set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 

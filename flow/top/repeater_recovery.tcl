@@ -5,7 +5,8 @@
 # of wire delay without them (half of r c L squared, 11.9 ohm and 0.176 fF a micron), so the repeaters
 # of a net with few loads whose every path keeps more than the recovery slack are taken out, and setup
 # repair then buffers again only what misses. Nets with many loads keep their trees, which serve slew
-# and load more than length, and so does a net that would break a slew or load limit without them.
+# and load more than length, and so do a net that would break a slew or load limit without them and a
+# net that joins a port.
 set block [ord::get_db_block]
 set recovery_names {^(max_length|rebuffer|load_slew)[0-9]+$}
 
@@ -64,6 +65,9 @@ dict for {net entries} $groups {
     set pins [real_load_pins $root]
     set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
     if {$worst <= $recovery_slack || [llength $pins] > $recovery_loads} continue
+
+    # Leave the buffers next to a port, which sign-off asks for at every port
+    if {[llength [$root getBTerms]] || [llength [lsearch -all -inline -not -glob $pins */*]]} continue
     dict set candidates $net [lmap entry $entries {lindex $entry 0}]
     foreach pin $pins {
         dict set pin_group $pin $net
