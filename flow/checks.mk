@@ -34,6 +34,7 @@ IR_SPREAD_TOP ?= $(TOP)/final.odb
 IR_SPREAD_PARTITION ?= $(PARTITION)/final.odb
 IR_SPREAD_BUMPS ?= signoff/tanana_xfr.bumps.toml
 IR_SPREAD_PARTITION_REPORT ?= $(BUILD)/signoff/xfr_partition/report.json
+IR_SPREAD_TOP_REPORT ?= $(BUILD)/signoff/tanana_xfr/report.json
 
 # One partition at its full rate, for example IR_SPREAD_FULL_RATE=u_partition_3
 IR_SPREAD_FULL_RATE ?=
@@ -41,7 +42,8 @@ IR_SPREAD_FULL_RATE_RATIO ?= 2
 
 ir-spread:
 	LAYOUT="$(LAYOUT)" python3 scripts/ir_spread.py --top $(IR_SPREAD_TOP) --partition $(IR_SPREAD_PARTITION) \
-		--bumps $(IR_SPREAD_BUMPS) --partition-report $(IR_SPREAD_PARTITION_REPORT) --folder $(IR_SPREAD) \
+		--bumps $(IR_SPREAD_BUMPS) --partition-report $(IR_SPREAD_PARTITION_REPORT) --top-report $(IR_SPREAD_TOP_REPORT) \
+		--folder $(IR_SPREAD) \
 		$(if $(IR_SPREAD_FULL_RATE),--full-rate $(IR_SPREAD_FULL_RATE) --full-rate-ratio $(IR_SPREAD_FULL_RATE_RATIO))
 
 # Run every check, one after another, and fail at the end if any failed

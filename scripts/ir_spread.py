@@ -48,13 +48,13 @@ def read_sources(path):
 
 def read_partition_figure(path, name):
     if not path.is_file():
-        raise CannotRun(f"partition report {path} is missing")
+        raise CannotRun(f"sign-off report {path} is missing")
     try:
         value = json.loads(path.read_text())["figures"][name]
     except (ValueError, KeyError, TypeError):
-        raise CannotRun(f"partition report {path} has no figures.{name}")
+        raise CannotRun(f"sign-off report {path} has no figures.{name}")
     if not isinstance(value, (int, float)) or value <= 0:
-        raise CannotRun(f"partition report {path} gives {name} {value!r}")
+        raise CannotRun(f"sign-off report {path} gives {name} {value!r}")
     return float(value)
 
 
@@ -154,7 +154,9 @@ def main():
     parser.add_argument("--sum-limit-pct", type=float, default=6.0,
                         help="both nets' drops, top and partition, at one point: 3%% a net")
     parser.add_argument("--bump-volts", type=float, default=0.672, help="VDD minus VSS at the bumps")
-    parser.add_argument("--logic-mw", type=float, default=44.1, help="top's own cells, shared by cell area")
+    parser.add_argument("--top-report", type=Path, required=True,
+                        help="top sign-off report, whose power less the partitions and stated banks the top's cells share")
+    parser.add_argument("--partition-count", type=int, default=4)
     parser.add_argument("--bank-mw", type=float, default=6.0)
     parser.add_argument("--macro-mw", type=float, default=3.0, help="each window macro of a partition")
     parser.add_argument("--segment-um", type=float, default=5.4)
@@ -176,6 +178,15 @@ def main():
                 raise CannotRun(f"--full-rate-ratio {arguments.full_rate_ratio} is below 1")
             macro_total_mw = read_partition_figure(arguments.partition_report, "macro_power_mw")
         own_drops = read_partition_drops(arguments.partition_report)
+
+        # Take the top's own power from its sign-off report
+        # The report's power holds the partitions' and the banks' stated power, and the banks' Liberty power,
+        # which the own power keeps, spread over the top's cells by area.
+        top_mw = read_partition_figure(arguments.top_report, "power_mw")
+        logic_mw = top_mw - arguments.partition_count * partition_mw - 8 * arguments.bank_mw
+        if logic_mw <= 0:
+            raise CannotRun(f"top report {arguments.top_report} gives {top_mw:.2f} mW, which leaves the top's cells "
+                            f"{logic_mw:.2f} mW after {arguments.partition_count} partitions and 8 banks")
         for path in (arguments.top, arguments.partition):
             if not path.is_file():
                 raise CannotRun(f"database {path} is missing")
@@ -191,6 +202,7 @@ def main():
                     file.write(f"{net} {layer} {x} {y}\n")
         print(f"IR spread: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points from {arguments.bumps}")
         print(f"IR spread: {partition_mw:.2f} mW a partition from {arguments.partition_report}")
+        print(f"IR spread: {logic_mw:.2f} mW of the top's own from {top_mw:.2f} mW in {arguments.top_report}")
         print(f"IR spread: the partition's own drop {own_drops['VDD']:.3f}% VDD and {own_drops['VSS']:.3f}% VSS "
               f"from the same report")
         # A report of an older partition layout still gives a power, so it is only noted.
@@ -203,7 +215,7 @@ def main():
             "IR_ODB": str(arguments.top), "IR_RESULTS": str(folder), "IR_SOURCES": str(folder / "sources.txt"),
             "IR_SUPPLY": str(arguments.supply), "IR_TOP_SHEET_OHM": str(arguments.top_sheet_ohm),
             "IR_PARTITION_MW": str(partition_mw), "IR_MACRO_MW": str(arguments.macro_mw),
-            "IR_SEGMENT_UM": str(arguments.segment_um), "IR_LOGIC_MW": str(arguments.logic_mw),
+            "IR_SEGMENT_UM": str(arguments.segment_um), "IR_LOGIC_MW": str(logic_mw),
             "IR_BANK_MW": str(arguments.bank_mw),
         }
         print("IR spread: reading the partition's window macros")
@@ -260,7 +272,7 @@ def main():
              f"Both nets at one point, top and partition, limit {arguments.sum_limit_pct}% of {arguments.supply} V "
              f"({sum_limit_mv:.1f} mV), for {arguments.bump_volts:.3f} V from VDD to VSS at the bumps",
              f"Partition {partition_mw:.2f} mW, window macros {arguments.macro_mw} mW each, "
-             f"top cells {arguments.logic_mw} mW by area, banks {arguments.bank_mw} mW each",
+             f"top cells {logic_mw:.1f} mW by area, banks {arguments.bank_mw} mW each",
              f"Partition's own drop {own_drops['VDD']:.3f}% VDD and {own_drops['VSS']:.3f}% VSS, its worst anywhere "
              f"inside it in its sign-off, added at every tap of that partition"]
     if full_rate:

@@ -15,6 +15,7 @@ PARTITION = ROOT / "build" / "partition" / "final.odb"
 def check(tmp_path, **settings):
     """Run the check through make with its results under tmp_path and the given inputs."""
     command = ["make", "--no-print-directory", "-C", str(ROOT), "ir-spread", f"IR_SPREAD={tmp_path / 'ir_spread'}"]
+    settings.setdefault("top_report", CASES / "ir_top_report.json")
     command += [f"IR_SPREAD_{name.upper()}={value}" for name, value in settings.items()]
     print("running", " ".join(command))
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
@@ -76,8 +77,15 @@ def test_ir_spread_fails_on_unread_partition_drop(tmp_path, case):
     assert "IR spread: PASS" not in result.stdout
 
 
+def test_ir_spread_fails_on_missing_top_report(tmp_path):
+    result = check(tmp_path, top_report=tmp_path / "absent.json")
+    assert result.returncode != 0
+    assert f"IR spread: FAIL: sign-off report {tmp_path / 'absent.json'} is missing" in result.stdout
+
+
 def test_ir_spread_fails_on_missing_database(tmp_path):
-    result = check(tmp_path, top=tmp_path / "absent.odb", partition_report=CASES / "ir_partition_report_hot.json")
+    result = check(tmp_path, top=tmp_path / "absent.odb", partition_report=CASES / "ir_partition_report_hot.json",
+                   top_report=CASES / "ir_top_report_hot.json")
     assert result.returncode != 0
     assert f"IR spread: FAIL: database {tmp_path / 'absent.odb'} is missing" in result.stdout
 
@@ -85,7 +93,8 @@ def test_ir_spread_fails_on_missing_database(tmp_path):
 # Needs the routed top, which CI does not build
 @pytest.mark.skipif(not (ROUTED_TOP.is_file() and PARTITION.is_file()), reason="no routed top in build/")
 def test_ir_spread_fails_on_four_times_the_partition_current(tmp_path):
-    result = check(tmp_path, partition_report=CASES / "ir_partition_report_hot.json")
+    result = check(tmp_path, partition_report=CASES / "ir_partition_report_hot.json",
+                   top_report=CASES / "ir_top_report_hot.json")
     assert result.returncode != 0
     assert "IR spread: 166.43 mW a partition" in result.stdout
     assert "IR spread: FAIL: point model VDD drop" in result.stdout
