@@ -7,9 +7,10 @@ was changed as its fix says. The rows R2-1 to R2-5 come from a second review of 
 rows starting with L from the layout runs, the rows R3-1 to R3-5 from a third review, of the
 floorplan that moved the banks to the ends of the spine, rows starting with FP from a review
 of what the first full pass had landed, rows P-1 to P-14 from a review of the top's changed
-power plan against the requirements and the plan alone, and rows RR-1 to RR-5 from reading the
+power plan against the requirements and the plan alone, rows RR-1 to RR-5 from reading the
 hand-off of release 1.0 (views, integration notes, constraints and release record) as a chip
-integrator reads it. A serious finding breaks the
+integrator reads it, rows RR-6 to RR-8 from the same review of release 1.0's layouts, and row
+PC-1 from the power by class of the release 1.0 top. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -583,6 +584,61 @@ been run and passed, with the record named.
      - Every view gives its outline's area: 7,568.974 um2 for the partition
        and 69,013.555 um2 for the top.
      - The hand-off Liberty of both levels (``make handoff``).
+     - fixed
+   * - RR-6
+     - Half of the top's 53,763 routed cells were inserted buffers: 4,275
+       hold buffers on scan links stitched before the clock tree across
+       2,929 changes of clock net, 907 cells on ``scan_en`` repaired at the
+       functional period, clock inverters used as data repeaters, and
+       repeaters placed on estimated wires and never recovered where routed
+       slack was 127 ps.
+     - moderate
+     - The chains are stitched again after the tree, one leaf net after
+       another. ``scan_en`` gets a tree built for slew and load. Signal
+       wires are priced on M6 and M5, and the repeaters of nets with few
+       loads and 100 ps of slack come out after the tree unless a slew
+       limit would break. Clock inverters stay off data nets.
+     - Buffer census and power by class before and after, with sign-off
+       (runs/2026-12-21-release-1.1).
+     - fixed
+   * - RR-7
+     - The partition's budgets were the times that the top took, which the
+       top's repair changed each round, so they could not converge (single
+       budgets moved 136 ps between rounds 3 and 4).
+     - moderate
+     - Each boundary path's slack is split evenly between the levels with
+       a guard band of 20 ps, frozen from the release 1.0 layouts. The top's
+       layout is held to its setup share at the spine pins. The partition
+       stays on the round-3 budgets that it is signed off on, and a check
+       shows that it meets the allocation too.
+     - ``make allocation-check`` and ``make budget-check`` on the final
+       layouts (runs/2026-12-21-release-1.1).
+     - open (shift hold at FF misses by 4.8 ps against the measured budgets)
+   * - RR-8
+     - Clock spread was 92.9 ps against 100 ps at SS, tree building varied
+       strongly between placements, and banks 6 and 7 led the top's flops
+       by 4 ps where 40 ps was planned.
+     - minor
+     - Each bank pair is fed from the centre node through a feed buffer
+       in its pin channel and a pair buffer, and pad stages set its lead
+       after the register tree, at a target of 25 ps. The balance of the
+       top's flops against the partitions no longer allows for banks on
+       the register tree.
+     - ``make clock-report`` at SS, TT and FF (runs/2026-12-21-release-1.1).
+     - fixed
+   * - PC-1
+     - The power by class of the release 1.0 top gave 27.0 mW of its own
+       44.0 mW to the banks' clock pins, charged at every edge while a bank
+       is enabled in 23% of the cycles of the workload.
+     - minor
+     - Each bank's clock passes a clock gate in ``xfr_bank_ram``, opened by
+       ``bank_enable``, the request register output that also drives
+       ``ce_in``, and by ``scan_en`` in shift. An idle bank does nothing at
+       the edge and holds its read data, so the function does not change.
+     - The locked bench with mutants and coverage (30 of 30, 20 of 20,
+       99.3% of lines, 99.2% of branches, 8.000 cycles a packet, 13 cycles
+       of read latency), ``make equiv-top``, and power by class
+       (runs/2026-12-21-release-1.1).
      - fixed
 
 The reviews also recomputed figures that held. Sustained traffic loads each

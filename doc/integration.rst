@@ -98,11 +98,11 @@ The two bumps beside each partition centre are those at x = 78.517 and
 and 4 the other bumps sit 8 um from the die edge, over the port-buffer strip.
 
 With the activity of the testbench's workload run, sign-off gives the block
-258.0 mW at the typical corner, 41.5 mW of it in each partition. That is about
-369 mA on each rail at 0.7 V, or 14.2 mA a bump on average. The block's own
+237.5 mW at the typical corner, 41.5 mW of it in each partition. That is about
+339 mA on each rail at 0.7 V, or 13.0 mA a bump on average. The block's own
 static drop is planned within 3% of the supply on each rail, 2.5% at the top
 level and 0.5% in a partition, measured from these bumps. Sign-off reads
-1.72% on VDD and 1.52% on VSS at the top level, both at partition 3's pin
+1.71% on VDD and 1.52% on VSS at the top level, both at partition 3's pin
 centre, and 0.42% in the partition.
 
 A cell sees VDD minus VSS, so the drops of both rails add, and the top
@@ -126,32 +126,32 @@ sign-off.
      - partition 3, middle of its south pin row
      - 1.83% + 1.94%
      - 0.42% + 0.42%
-     - 4.61% (32.3 mV), 0.640 V
+     - 4.60% (32.2 mV), 0.640 V
    * - Current spread over each partition's supply pins
      - partition 3, east end
      - 0.38% + 0.78%
      - 0.42% + 0.42%
-     - 2.01%, 0.658 V
+     - 2.00%, 0.658 V
    * - Partition 3 at its full rate, current at its pin centre
      - partition 3, middle of its south pin row
      - 2.50% + 2.66%
      - 0.58% + 0.57%
-     - 6.31% (44.2 mV), 0.628 V
+     - 6.30% (44.1 mV), 0.628 V
    * - Partition 3 at its full rate, current spread
-     - partition 3, over its low write window
-     - 0.88% + 0.77%
+     - partition 3, east half
+     - 0.68% + 0.92%
      - 0.58% + 0.57%
-     - 2.79%, 0.652 V
+     - 2.75%, 0.653 V
 
 The sum is within its 6% at the workload's activity, one header every 32
 cycles a partition. With one south partition at its full rate of one header
-every 16 cycles, the point model reads 6.31%, and cells there would see
+every 16 cycles, the point model reads 6.30%, and cells there would see
 0.628 V, 2 mV below the slow corner. The spread model, which places each
-partition's current where its cells draw it, reads 2.79% for the same case.
+partition's current where its cells draw it, reads 2.75% for the same case.
 Both are estimates, because the banks' and window macros' power is stated,
 and the full-rate partition's own drop is scaled from its sign-off with its
-power. The figures come from ``make ir-spread`` on the release layouts, with
-the partition's sign-off report of release 1.0.1.
+power. The figures come from ``make ir-spread`` on the release 1.1 layouts,
+with the top's and the partition's sign-off reports of the same layouts.
 
 Clocks
 ------
@@ -197,9 +197,9 @@ the mean is the one that the hand-off SDC names.
      - 93.4
      - 98.5
 
-The flat clock report of the release run, with a ``BUFx4_ASAP7_75t_R``
-driving the port, reads the latest ``clk`` arrival at 404.6 ps and a spread of
-92.9 ps at SS (275.1 ps and 67.6 ps at FF).
+The flat clock report of the release 1.1 layouts, with a ``BUFx4_ASAP7_75t_R``
+driving the port, reads the latest ``clk`` arrival at 399.4 ps and a spread of
+61.8 ps at SS (264.3 ps and 51.5 ps at FF).
 
 The port budgets count from the mean arrival, because the microengines and
 the network interface are clocked from the same cluster tree. Your tree must
@@ -263,33 +263,41 @@ release layouts (``build/check_views/tanana_xfr/``).
      - Setup at SS
      - Hold at FF
    * - ``me<p>_`` inputs
-     - 17.7 (``me0_signal_clear_thread[2]``)
-     - 22.7 (``me1_signal_clear_mask[3]``)
+     - 22.6 (``me1_signal_clear_mask[6]``)
+     - 18.1 (``me0_signal_wait_mask[13]``)
    * - ``ingress_``, ``egress_`` inputs
-     - 42.9 (``egress_ready``)
-     - 12.1 (``ingress_data[70]``)
+     - 38.1 (``egress_ready``)
+     - 10.9 (``egress_request_address[4]``)
    * - ``ahb_`` inputs
-     - 215.2 (``ahb_hwdata[16]``)
-     - 56.2 (``ahb_haddr[5]``)
+     - 247.7 (``ahb_hwdata[21]``)
+     - 18.6 (``ahb_haddr[3]``)
    * - ``me<p>_`` registered outputs
-     - 55.6 (``me2_access_ready``)
-     - 28.2 (``me0_read_data[10]``)
+     - 93.3 (``me0_access_ready``)
+     - 33.4 (``me1_read_data[10]``)
    * - ``me<p>_operand_*_data``
-     - 29.0 (``me3_operand_b_data[11]``)
-     - 61.2 (``me0_operand_a_data[2]``)
+     - 14.1 (``me0_operand_a_data[4]``)
+     - 60.7 (``me3_operand_a_data[2]``)
    * - ``ingress_``, ``egress_`` outputs
-     - 32.7 (``egress_data[22]``)
-     - 25.5 (``ingress_ready``)
+     - -4.5 (``egress_data[99]``)
+     - 32.2 (``ingress_ready``)
    * - ``ahb_`` outputs
-     - 124.3 (``ahb_hrdata[23]``)
-     - 106.7 (``ahb_hrdata[3]``)
+     - 221.0 (``ahb_hrdata[30]``)
+     - 111.4 (``ahb_hrdata[21]``)
    * - ``scan_in``, in ``func``
-     - 60.3 (``scan_in[9]``)
-     - 16.0 (``scan_in[4]``)
+     - 126.6 (``scan_in[16]``)
+     - 16.4 (``scan_in[34]``)
 
-The inputs' margin is smaller in sign-off, where each input has its
-``BUFx4_ASAP7_75t_R``. The least there is +16.2 ps of setup at SS, on
-``me0_signal_clear_thread[2]``.
+The views read ``egress_data[99]`` 4.5 ps late at SS. Sign-off of the
+routed netlist gives that output +49.4 ps, and flat timing of both levels
+passes every output. A view's clock-to-output arc carries the whole clock
+path, and its SDC moves the budget by the early arrival of the reference
+register, so the clock path that both share is derated late on one side and
+early on the other, about 35 ps of its 345 ps, and no reconvergence credit
+takes it back. The rest of the gap was not traced. Where your timing reads
+the views, give that output the 4.5 ps or take its figure from the netlist
+with its SPEF. The inputs' margin is smaller in sign-off, where each input
+has its ``BUFx4_ASAP7_75t_R``. The least there is +13.9 ps of setup at SS,
+on ``egress_ready``.
 
 One Liberty view a corner serves both modes. It was written with
 ``scan_en`` free, so ``scan_in``, ``scan_out`` and ``scan_en`` have their arcs
@@ -324,16 +332,16 @@ Resets.
      - While ``hresetn`` is low
    * - ``me<p>_cmd_ready``, ``me<p>_access_ready``, ``ingress_ready``,
        ``egress_request_ready``, ``ingress_written``, ``egress_valid``
-     - 0 without waiting for an edge, within 749.4 ps of the fall at SS and
-       423.8 ps at FF
+     - 0 without waiting for an edge, within 589.2 ps of the fall at SS and
+       348.8 ps at FF
      - unaffected
    * - every other core valid output and ``me<p>_wake``
      - 0 within the first rising ``clk`` edges of the reset
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - running. Core accesses end in ERROR, and ``STATUS.core_reset`` reads 1.
-     - 1 and 0 without waiting for an edge, within 533.7 ps of the fall at SS
-       and 273.6 ps at FF
+     - 1 and 0 without waiting for an edge, within 526.5 ps of the fall at SS
+       and 268.4 ps at FF
    * - Inputs of the domain
      - ignored
      - ignored, and your masters must drive ``ahb_htrans`` IDLE
@@ -345,9 +353,9 @@ paths as clear arcs from ``rst_n`` and ``hresetn`` (a preset arc to
 arcs are enabled. The times above are the views' latest, with a sharp fall
 at the port, 10 fF on the output and the 5% derate, as the view check of
 ``make handoff`` lists them for each output. The slowest is
-``me2_access_ready``. The same paths timed on the routed netlist, without a
-driver on the port, read 748.8 ps and 423.3 ps, and 532.9 ps and 273.3 ps for
-``ahb_hreadyout``, within 1 ps of the views. In the partition's own views the
+``me0_access_ready``. On the release 1.0 layout the same paths timed on the
+routed netlist, without a driver on the port, read within 1 ps of the views.
+That comparison was not repeated on the release 1.1 layout. In the partition's own views the
 reset input reaches its ready outputs through gates only, so those arcs are
 combinational.
 
@@ -499,7 +507,8 @@ are on no chain. No chain crosses a clock domain or a level.
 
 That makes 41 chains and 29,465 flops, 5,012 in each partition, counted from
 the routed netlists. ``scan_en`` enters on the west edge. The order inside a
-chain follows placement and is read from the routed netlist. The kit's scan
+chain follows placement in the partitions and the clock tree's leaf nets at
+the top, and is read from the routed netlist. The kit's scan
 flop has only an inverting output, so the data invert at every flop. A chain
 of 627, 1,135, 1,129 or 343 flops returns your pattern inverted at
 ``scan_out``, and a chain of 626 flops returns it as shifted in.
@@ -507,10 +516,11 @@ of 627, 1,135, 1,129 or 343 flops returns your pattern inverted at
 The views give ``scan_en`` setup and hold arcs against both clocks. Each mode
 of the hand-off SDC holds ``scan_en`` constant, so to time its change between
 shift and capture, leave it free in a timing session of your own. With sharp
-edges at the ports, the arcs ask it to settle 838.6 ps before a rising ``clk``
-edge and to hold 339.7 ps after it at SS, and 417.1 ps and 227.3 ps at FF.
-Against ``hclk`` it must settle 949.1 ps before a rising edge at SS and
-508.4 ps at FF, with no hold time. Your clock uncertainty comes on top.
+edges at the ports, the arcs ask it to settle 764.0 ps before a rising ``clk``
+edge and to hold 220.1 ps after it at SS, and 400.2 ps and 169.8 ps at FF.
+Against ``hclk`` it must settle 648.7 ps before a rising edge at SS and
+347.1 ps at FF, with no hold time. ``scan_en`` reaches its loads through a
+buffer tree of its own, built for slew and load. Your clock uncertainty comes on top.
 Capture at speed is timed by ``func``.
 
 Estimates
@@ -524,15 +534,15 @@ stated, 3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
 characterized, so the power and drop figures are estimates.
 
 On the routed layouts, setup still closes with the banks' late derate up to
-1.25 at SS and the window macros' up to 2.25, and hold closes with early
-derates down to 0.13 and 0.08 at FF. The kit's cells are 1.41 times as slow at
+1.20 at SS and the window macros' up to 2.25, and hold closes with early
+derates down to 0.08 for both at FF. The kit's cells are 1.41 times as slow at
 SS as at TT and 0.755 times as fast at FF (1.52 and 0.722 on the falling
 edge). If the real banks slow down as the cells do, the bank read into the
-push stations misses setup by up to 34.3 ps at 1.41, in five of the eight
-banks, and by 49.6 ps with the cells' 5% derate added. Hold keeps at least
-128.8 ps at those ratios. When slow and fast views of the banks are
-available, time the block with them before you accept it. The read from
-bank 7 into partition 0's push station will be the first path to fail.
+push stations misses setup by up to 45.7 ps at 1.41, and by 60.9 ps with the
+cells' 5% derate added. Hold keeps at least 140.2 ps at those ratios. When
+slow and fast views of the banks are available, time the block with them
+before you accept it. The read from bank 0 into partition 1's push station
+will be the first path to fail.
 
 Hand-off views
 --------------

@@ -630,234 +630,213 @@ M8 and M9 at the top.
 Top-level size
 ~~~~~~~~~~~~~~
 
-The top's own logic was estimated at 16,000 cells. In the closing build, whose
-layout inputs are those of commit 5f08c4c, signed off at commit a294a3f, it has
-26,490 cells at synthesis and 53,763 after routing. Synthesis places no
-buffers. The layout steps add 27,130 buffers, 67 inverters and 478 logic cells,
-so buffers are half of the routed cells and a third of their area. Flops are
-43% of the area.
+The top's own logic was estimated at 16,000 cells. Release 1.1 synthesizes it
+to 25,773 cells, and the layout steps add 12,526 buffers, 10 inverters and
+152 logic cells, for 38,296 routed cells and 6,863.0 um2. Synthesis places no
+buffers, and flops are half of the area. In release 1.0 the same logic took
+53,763 routed cells and 8,065.9 um2, half of the cells being inserted buffers.
+The figures of both releases come from ``make buffer-report`` on their final
+layouts (runs/2026-12-21-release-1.1).
 
 .. list-table:: Standard cells of the top, without partitions, macros, fillers
    and taps
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Kind
-     - Synthesis
-     - Routed
-     - Routed area (um2)
+     - Routed, 1.0
+     - Area, 1.0 (um2)
+     - Routed, 1.1
+     - Area, 1.1 (um2)
    * - Flops
      - 9,425
-     - 9,425
      - 3,482.8
+     - 9,425
+     - 3,549.7
    * - Clock gates
      - 86
-     - 86
      - 60.2
+     - 94
+     - 62.5
    * - Logic
-     - 12,005
      - 12,122
      - 1,570.6
+     - 12,040
+     - 1,579.9
    * - Inverters
-     - 4,964
      - 4,994
      - 245.7
+     - 4,207
+     - 204.8
    * - Buffers
-     - 0
      - 27,130
      - 2,706.3
+     - 12,526
+     - 1,465.9
    * - Tie cells
-     - 10
      - 6
      - 0.3
+     - 4
+     - 0.2
    * - Total
-     - 26,490
      - 53,763
      - 8,065.9
+     - 38,296
+     - 6,863.0
 
 Every buffer and inverter that synthesis did not place falls in exactly one
 class. A cell on the ``clk`` or ``hclk`` network, traced from the port through
 buffers, inverters and clock gates, belongs to the clock tree. Off the clock
 networks the class follows the name that the inserting step gives. The hold
-repair names its buffers ``holdN`` (all are ``BUFx2`` or ``BUFx4``). Port
-buffering names its buffers ``inputN`` and ``outputN``, and scan stitching
-names those before the ``scan_out`` ports ``scan_out_buffer_N``. The repairs of
-slew, load, length and setup name theirs ``rebufferN``, ``max_lengthN`` and
-``load_slewN``, and their inverters ``remapN``. Such a cell is a repeater when
-a load below it lies 50 um or more from the net's real driver (Manhattan), and
-timing repair of a short net otherwise. The real driver and loads are found by
-tracing through the inserted cells. The bound is 50 um because the length
-repair itself places its buffers 38 um from their drivers at the median and
-50 um at the upper quartile. A cell of no such name would be counted as other,
-and there is none.
+repair names its buffers ``holdN``. Port buffering names its buffers
+``inputN`` and ``outputN``, and scan stitching names those before the
+``scan_out`` ports ``scan_out_buffer_N``. The repairs of slew, load, length
+and setup name theirs ``rebufferN``, ``max_lengthN`` and ``load_slewN``, their
+inverters ``remapN``, and the scan enable's tree ``scan_enable_leaf_N`` and
+``scan_enable_branch_N``. Such a cell is a repeater when a load below it lies
+50 um or more from the net's real driver (Manhattan), and timing repair of a
+short net otherwise. The real driver and loads are found by tracing through
+the inserted cells.
 
 .. list-table:: Inserted buffers and inverters of the top
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Class
-     - Cells
-     - Area (um2)
-     - Share of the top's cell area
+     - Cells, 1.0
+     - Area, 1.0 (um2)
+     - Cells, 1.1
+     - Area, 1.1 (um2)
    * - Clock tree
      - 431
      - 100.5
-     - 1.2%
+     - 501
+     - 116.9
    * - Hold
      - 5,614
      - 467.6
-     - 5.8%
+     - 1,860
+     - 152.0
    * - Repeaters on long nets
      - 14,674
      - 1,569.1
-     - 19.5%
+     - 5,894
+     - 771.6
    * - Port buffers
      - 1,383
      - 114.4
-     - 1.4%
+     - 1,378
+     - 120.0
    * - Timing repair on short nets
      - 5,095
      - 458.1
-     - 5.7%
+     - 2,903
+     - 305.9
    * - Total
      - 27,197
      - 2,709.9
-     - 33.6%
+     - 12,536
+     - 1,466.4
 
-Placement inserted 14,597 of the 14,674 repeaters and 5,057 of the 5,095
-short-net repair cells, judging setup on estimated wires with ideal clocks. The clock tree stage
-and the routed ECO added the clock tree, every hold buffer and 115 other cells.
+Each class was reduced at its cause.
 
-.. list-table:: Inserted cells on signal nets by bus, with the distance from
-   the real driver to the farthest load below each cell
+* Scan links. In release 1.0 the chains were stitched by location before the
+  clock tree, so 6,868 of the 9,408 links joined flops on different leaf nets,
+  and 2,929 of them carried 4,275 hold buffers. The clock tree stage now
+  stitches each chain again, one leaf net after another, keeping its flops,
+  its first and last flop and so its length. The nets follow their mean place
+  in the old order, and the flops keep their order within a net. In release
+  1.1, 8,518 links join flops on the same net, and 365 links carry 428 hold
+  buffers.
+* Scan enable. ``scan_en`` is constant in each mode and changes only between
+  shift and capture, so it needs a tree for slew and load, like a slow clock,
+  not repair at the functional period. Placement builds it: 16 branch buffers
+  (``BUFx12f``) over 16 regions of about 600 loads, and 256 leaf buffers
+  (``BUFx4``) over about 37 loads each, found by halving the loads along the
+  longer side. It has 335 cells against 907.
+* Repeaters. The length repair places a repeater wherever a wire is longer
+  than the distance that is fastest for a small buffer, whether or not the
+  path needs the time. On the platform's blend of the lower layers that is
+  about 30 um, and it put up to eight repeaters on each 220 um bank read net.
+  Signal wires are now priced on M6 and M5, which carry the long buses across
+  the hub and over the banks. After the clock tree, the repeaters of every net
+  of at most eight loads whose paths keep 100 ps of setup slack come out, and
+  setup repair then buffers again only what misses. A net keeps its repeaters
+  where its estimated slew would pass 120 ps without them, because routing
+  may take it lower than the estimate prices. Clock inverters
+  (``CKINVDCx20``) are kept off data nets: each loads its driver with 11 fF
+  and takes twice the area of a ``BUFx12f``.
+* Bank read data. These 1,024 nets each reach six loads at both ends of the
+  hub, and took 6,784 cells in release 1.0. Their driver, the bank macro,
+  drives up to 500 fF, and their paths keep the slack, so in release 1.1 they
+  carry 211.
+
+.. list-table:: Wire delay of an unbuffered net, half of r c L squared, with
+   the platform's figures for each layer
    :header-rows: 1
-   :widths: 40 12 24 12 12
+   :widths: 16 21 21 21 21
 
-   * - Bus
-     - Cells
-     - Mainly
-     - Median (um)
-     - Most (um)
-   * - Bank read data to the push stations
-     - 6,784
-     - 6,502 repeaters
-     - 209
-     - 268
-   * - Bank request registers to the bank pins
-     - 4,370
-     - 3,394 repeaters
-     - 86
-     - 206
-   * - Scan chain links
-     - 4,302
-     - 4,276 hold
-     - 1
-     - 137
-   * - Writers to the bank request registers
-     - 3,408
-     - 1,937 repeaters, 1,422 repair
-     - 59
-     - 221
-   * - ``me<p>_`` ports to and from the partitions
-     - 1,529
-     - 1,008 port, 521 hold
-     - 2
-     - 2
-   * - Pull data from the partitions
-     - 1,064
-     - 494 repair, 361 hold
-     - 41
-     - 63
-   * - ``scan_en``, one net of 9,509 loads
-     - 907
-     - 877 repeaters
-     - 219
-     - 347
-   * - Egress
-     - 894
-     - 517 repeaters
-     - 76
-     - 146
-   * - AHB-Lite and register access
-     - 863
-     - 497 repeaters
-     - 65
-     - 127
-   * - Push crossbar selects
-     - 741
-     - 483 repair
-     - 30
-     - 156
-   * - Other buses
-     - 1,904
-     -
-     -
-     -
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - 100 um (ps)
+     - 250 um (ps)
+   * - M2
+     - 46.2
+     - 0.185
+     - 42.7
+     - 267.1
+   * - M3
+     - 36.3
+     - 0.154
+     - 28.0
+     - 174.7
+   * - M4
+     - 20.3
+     - 0.189
+     - 19.2
+     - 119.9
+   * - M5
+     - 19.3
+     - 0.172
+     - 16.6
+     - 103.7
+   * - M6
+     - 11.9
+     - 0.176
+     - 10.5
+     - 65.5
+   * - M7
+     - 12.5
+     - 0.147
+     - 9.2
+     - 57.4
 
-The repeaters serve these distances:
+A repeater pays for itself where the wire's own delay passes that of a
+buffer stage, about 20 ps at SS, which happens beyond 68 um on M2, 110 um on
+M5 and 138 um on M6. The long buses of the top are 250 um at most, so on M6 a
+net loses at most 65.5 ps without repeaters, less than the 100 ps of slack
+that the recovery asks for. The banks' write data pins allow 227 ps of slew,
+which sets where the repeaters stay.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+Giving the long nets M5 to M7 in routing was tried. Global routing found no
+overflow, but detailed routing left 286,039 violations, most on M6 in the hub,
+which is the only horizontal layer among the three there. With M4 to M7 it
+left 251,277. Routing keeps its own choice of layers, and the estimate keeps
+the upper layers' price.
 
-   * - Distance from the real driver (um)
-     - Repeaters
-   * - 50 to 100
-     - 4,268
-   * - 100 to 150
-     - 2,488
-   * - 150 to 200
-     - 3,193
-   * - 200 to 250
-     - 3,864
-   * - 250 and more
-     - 861
+The largest share that remains follows from the floorplan. The bank request
+registers at the hub's centre reach the bank pins of both groups, 2,940 cells
+at a median of 83 um, and the writers to those registers take 2,842 more.
+These nets drive the banks' write data pins, whose slew limit keeps their
+repeaters. Another 592 hold buffers stand behind the port buffers of the
+``me<p>_`` inputs, whose minimum input delay is 0 ps.
 
-The largest share follows from the floorplan. Every bank's read data goes to
-six loads at both ends of the hub (the push-station multiplexers of all four
-partitions, egress and the register block), so the read data of each bank
-group crosses the hub. These 1,024 nets carry the single-cycle bank read to the
-push stations, which has 33.3 ps of setup slack in flat timing, so these
-repeaters stay as long as the distance does. The bank request registers at the
-hub's centre reach the bank pins of both groups, and the ingress queue's 128
-data bits cross from the west column to the centre with 780 repeaters, 196 um
-at the median. Short-net repair is spread over every bus. The select nets of
-the push crossbar and of the bank arbiters, with about 100 to 180 loads each,
-take 844 of those cells.
-
-Most hold buffers repair clock skew, not wire. The scan chains are stitched by
-location before the clock tree, and 6,868 of the 9,408 links join flops on
-different clock nets. 2,929 links carry 4,275 hold buffers, and only 4 of
-those links join flops on the same clock net. Another 521 hold buffers stand
-behind the port buffers of the ``me<p>_`` inputs, whose minimum input delay is
-0 ps. No hold buffer stands before a bank pin, as the banks' clock lead
-intends.
-
-These are the starting points for area and power recovery. None of them has
-been made or tried.
-
-* Stitch the top's chains again after the clock tree, one clock net after
-  another, or put a lockup latch where a chain changes clock net. The chains'
-  flops hang on 401 clock nets, so about 401 crossings would be left in place
-  of 6,868, which now carry 362 um2 of buffers.
-* Time ``scan_en`` against the shift clock during layout, where it is now left
-  free and timed at the functional period. Its 907 buffers (138 um2) would
-  then only need to meet slew and load.
-* Remove or shrink repeaters on paths with slack after routing. The bank
-  request registers to the bank pins have 126.9 ps in flat timing and
-  412 um2 of buffers, placed on estimated wires.
-* Set the minimum input delay of the ``me<p>_`` ports from the microengine's
-  clock-to-output once it is known, so that their 521 hold buffers are
-  repaired against the real delay.
-* Shorten the long buses, which needs the floorplan or the RTL: the ingress
-  queue's head register nearer the hub, duplicated select registers for the
-  crossbar and arbiter multiplexers, or banks and push stations nearer each
-  other.
-
-Power by class has not been measured. You can regenerate every figure here
-with ``make buffer-report``, which reads the routed top, its synthesized and
-placed netlists, and writes ``build/top/reports/buffers.txt``. It fails when
-the database is missing or cannot be read.
+You can regenerate every figure here with ``make buffer-report``, which reads
+the routed top, its synthesized and placed netlists, and writes
+``build/top/reports/buffers.txt``, and ``make power-report``, which shares the
+top's power at TT among the same classes (see Power). Both fail when the
+database or a report is missing or cannot be read.
 
 Clocking
 --------
@@ -898,15 +877,28 @@ partition pins, so both levels share one mean arrival.
      - 100 ps
      -
 
-The clock tree aims the bank clock pins 40 ps ahead of the mean of the top's
-flops, and a pair may lead by up to 60 ps. The lead eases the banks' 50 ps
-input hold and gives the bank read path to the push station that much more
-time, at the cost of the request register to bank path. With the tree
-searching the register tree's nets near each bank pair, the routed top
-measures leads of 4 to 58 ps at SS (runs/2026-12-21-closure). There the
-request register to bank path keeps 127 ps of setup slack in flat timing,
-twice the largest lead, and the bank read to the push stations, which a
-smaller lead would cost, keeps 33 ps.
+Each bank's clock pin is fed through a clock gate in the bank's wrapper,
+opened by ``bank_enable``, the bank request register's output that also
+drives ``ce_in``. A bank therefore sees an edge only in the cycles that
+access it, 23% of them on the sign-off workload, and ``scan_en`` opens every
+gate in shift. The gate stands beside the bank's clock pin, sized
+``ICGx3`` for the pin's 25 fF.
+
+The banks' clock pins lead the mean of the top's flops by 25 ps, and a bank
+may lead by 15 to 45 ps. The lead eases the banks' 50 ps input hold and gives
+the bank read path to the push station that much more time, at the cost of
+the request register to bank path. The banks are the earliest sinks, so the
+lead adds to the spread over both levels. Each bank pair is fed from the
+centre node through a feed buffer on the centre line in the pair's pin
+channel and a pair buffer at the top of the channel, which drives both banks'
+gates. That structure does not depend on the placement. The register tree
+below the root is built anew for each placement, so once it stands, pad
+stages go in ahead of each pair buffer until the pair lies within half a
+stage of its target. In release 1.0 the pairs were hung on nearby nets of the
+register tree, and their leads ran from 4 to 58 ps. The balance of the top's
+flops against the partitions aims at L itself, since the banks no longer load
+the register tree. The routed layouts of release 1.1 give leads of 28.7 to
+39.4 ps and a spread of 61.2 ps at SS (runs/2026-12-21-release-1.1).
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
 register block. ``hresetn`` reaches the register block through its reset
 synchronizer, and the few AHB-Lite port registers also take it directly as a
@@ -954,6 +946,61 @@ partition and 2.5% (17.5 mV) for the top, because the top carries the current
 of the whole cluster from the bumps, while a partition's own drop is 0.42%
 with its grid as built.
 
+Sign-off takes the power at TT with the activity of the workload run, one
+header every 32 cycles a partition. Its total holds the partitions' own
+power, the banks' stated power, and the top's own cells and macros, whose
+power ``make power-report`` shares among the classes of the buffer census.
+The top's own power fell from 44.0 mW in release 1.0 to 23.5 mW in
+release 1.1, most of it at the banks' clock pins, which the clock gates now
+charge only in the cycles that access a bank (runs/2026-12-21-release-1.1).
+
+.. list-table:: Power at TT on the workload (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - Clock tree
+     - 2.81
+     - 3.11
+   * - Clock gates
+     - 0.35
+     - 0.44
+   * - Flops
+     - 4.13
+     - 4.48
+   * - Logic
+     - 1.39
+     - 1.36
+   * - Repeaters on long nets
+     - 5.72
+     - 2.87
+   * - Hold buffers
+     - 0.56
+     - 0.68
+   * - Port buffers
+     - 1.00
+     - 1.06
+   * - Timing repair on short nets
+     - 1.05
+     - 0.72
+   * - Banks, Liberty power of their pins
+     - 26.96
+     - 8.76
+   * - Top's own
+     - 43.97
+     - 23.47
+   * - Partitions
+     - 166.01
+     - 166.01
+   * - Banks, stated
+     - 48.00
+     - 48.00
+   * - Total
+     - 257.98
+     - 237.47
+
 The top routes signals up to M7 and has its mesh on M8 and M9. Each partition
 draws 41.6 mW, about 59 mA, and the sign-off drop analysis feeds all of it into
 the middle of the partition's M6 supply straps, eight points of each net on
@@ -1000,21 +1047,28 @@ A cell sees VDD minus VSS, so the drops of both rails add, up to 6% of 0.7 V
 in all. With timing signed off at 0.63 V, the chip must hold VDD minus VSS at
 the bumps at 0.672 V or more. The own drop check adds both rails' drops at
 each point with the partition's own worst drop on each rail. At the workload
-the worst sum is 4.61% in the point model and 2.01% in the spread model, at
+the worst sum is 4.60% in the point model and 2.00% in the spread model, at
 partition 3. With one south partition at its full rate the point model reads
-6.31%, over the 6% (runs/2026-12-21-supply-both-rails).
+6.30%, over the 6%. The top's own power fell by 20.5 mW in release 1.1, which
+moves these sums by 0.01%, because the drop there comes from the partitions'
+current (runs/2026-12-21-release-1.1).
 
 Scan
 ----
 
 Scan flops (``SDFH*``) replace every functional flop after the floorplan, and
-the chains are stitched by location after the first global placement. Chains
+the chains are stitched by location after the first global placement. At the
+top, the clock tree stage stitches each chain again, one leaf net of the tree
+after another, with the same flops at both ends, so that few links cross
+from one leaf net to another, where hold repair would pad them. Chains
 never cross a level or a clock domain. Each partition has 8 chains of 626 or
 627 flops, 5,012 in all, and the top has 8 chains on ``clk``, of 1,129 to
 1,135 flops, and 1 of 343 flops on ``hclk``. The top brings every partition
 chain out on its own ``scan_in`` and ``scan_out`` bit. In ``shift`` mode
 ``scan_en`` is 1, both clocks run at 10 ns and the clock gates are held open
-through their test-enable pin, which ``scan_en`` drives.
+through their test-enable pin, which ``scan_en`` drives. ``scan_en`` reaches
+the top's 9,517 loads through a tree of 16 branch and 256 leaf buffers, built
+for slew and load, since it changes only between shift and capture.
 The reset synchronizers stay out of the chains, and no chain ends on a
 synchronizer's first stage.
 
@@ -1252,7 +1306,7 @@ the least that sign-off accepts. The kit's ``BUFx4_ASAP7_75t_R`` is 1.41
 times as slow at SS as at TT and 0.755 times as fast at FF on its rising edge
 at the smallest table entry (1.52 and 0.722 falling), so a macro that moved
 as the cells do would need about 1.48 late with the cells' 5% added. With no
-layout change, the limits are these (runs/2026-12-21-macro-derate):
+layout change, the limits are these:
 
 .. list-table::
    :header-rows: 1
@@ -1268,27 +1322,27 @@ layout change, the limits are these (runs/2026-12-21-macro-derate):
      - 0.08
      - +148.5 ps
    * - Top, banks
-     - 1.25
-     - \-34.3 ps
-     - 0.13
-     - +137.1 ps
+     - 1.20
+     - \-45.7 ps
+     - 0.08
+     - +148.6 ps
    * - Flat, both kinds
-     - 1.25
-     - \-34.3 ps
-     - 0.13
-     - +137.1 ps
+     - 1.20
+     - \-45.7 ps
+     - 0.08
+     - +148.5 ps
 
-Setup is bound by the bank read into a push station. The first to fail is
-bank 7 into partition 0's station (``push_data[58]``), which has +33.3 ps at
-1.10. At 1.41 the reads of banks 7, 6, 5, 0 and 2 miss. Banks 6 and 7 are
-clocked about 59 ps later than banks 4 and 5, so they lag the station that
-they read into. Aiming the clock tree at the arrival of banks 4 and 5 for
-them, and timing the top's repair with the banks at 1.48 while sign-off keeps
-1.10, would give these reads the margin, at the cost of part of their request
-paths' 127 ps. Hold is bound by the bank 4 read into partition 3's station and
-keeps over 128 ps at the kit's ratios. Shift cannot bind setup with its 10 ns
-period. Until the banks have slow and fast views, the bank read is the
-design's largest timing risk.
+Setup is bound by the bank read into a push station. In release 1.1 the first
+to fail is bank 0 into partition 1's station (``push_data[25]``), and at 1.41
+it misses by 45.7 ps, where release 1.0 missed by 34.3 ps on bank 7 into
+partition 0's station. The banks now lead the top's flops by 25 ps where they
+aimed at 40 ps, which gives the read 15 ps less. Timing the top's repair with the banks
+at 1.48 while sign-off keeps 1.10 would give these reads the margin, at the
+cost of part of their request paths' slack, which is +151.2 ps at SS. Hold
+keeps over 140 ps at the kit's ratios. Shift cannot bind setup with its
+10 ns period. Until the banks have slow and fast views, the bank read is the
+design's largest timing risk. These limits come from ``make macro-derate`` on
+the release 1.1 layouts (runs/2026-12-21-release-1.1).
 
 Protocol models
 ---------------
