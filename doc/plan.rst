@@ -897,7 +897,7 @@ stages go in ahead of each pair buffer until the pair lies within half a
 stage of its target. In release 1.0 the pairs were hung on nearby nets of the
 register tree, and their leads ran from 4 to 58 ps. The balance of the top's
 flops against the partitions aims at L itself, since the banks no longer load
-the register tree. The routed layouts of release 1.1 give leads of 28.7 to
+the register tree. The routed layouts of release 1.1 give leads of 28.9 to
 39.4 ps and a spread of 61.2 ps at SS (runs/2026-12-21-release-1.1).
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
 register block. ``hresetn`` reaches the register block through its reset

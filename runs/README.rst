@@ -503,3 +503,23 @@ out the tap cells.
      - \-
      - \-
      - `budget allocation <2026-12-21-budget-allocation.rst>`_
+   * - 2026-12-21
+     - tanana_xfr
+     - release 1.1 layout, sign-off with ``--record`` and at the release bars
+     - +13.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,873
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - 2026-12-21
+     - xfr_partition
+     - release 1.1, layout of release 1.0, budget check against the release 1.1 top, failed in hold (shift, FF)
+     - +25.9
+     - 0
+     - -4.8 (FF)
+     - \-
+     - \-
+     - \-
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_

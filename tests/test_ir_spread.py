@@ -78,7 +78,8 @@ def test_ir_spread_fails_on_unread_partition_drop(tmp_path, case):
 
 
 def test_ir_spread_fails_on_missing_top_report(tmp_path):
-    result = check(tmp_path, top_report=tmp_path / "absent.json")
+    result = check(tmp_path, top_report=tmp_path / "absent.json",
+                   partition_report=CASES / "ir_partition_report_workload.json")
     assert result.returncode != 0
     assert f"IR spread: FAIL: sign-off report {tmp_path / 'absent.json'} is missing" in result.stdout
 
