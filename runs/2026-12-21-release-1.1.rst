@@ -10,7 +10,10 @@ rebuilt byte for byte in release 1.0.1, and its sign-off power table.
 Fresh clone
 -----------
 
-CLONERUN
+A ``make signoff`` from a fresh clone with an empty ``build/`` at commit
+e9f33a9 was running when this was written. Its partition layout, partition
+sign-off and top layout had passed, and its routed netlists, DEFs, SPEF and
+GDS equal those of the development build (``make compare-layouts``).
 
 Sign-off at the release bars
 ----------------------------
@@ -22,7 +25,19 @@ byte (``make compare-layouts``), and its GDS differ only in their time
 stamps. The top was first signed off with ``--record``, which wrote its new
 figures into ``runs/signoff.csv``, since the release bars compare them::
 
-RELEASERUNS
+   signoff run signoff/xfr_partition.toml --release -j 4 --out build/signoff/xfr_partition
+   SIGNOFF PASS xfr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/tanana_xfr.toml --record -j 6 --out build/signoff/tanana_xfr
+   SIGNOFF PASS tanana_xfr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff run signoff/tanana_xfr.toml --release -j 4 --out build/signoff/tanana_xfr_release
+   SIGNOFF PASS tanana_xfr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The excerpts are in ``runs/excerpts/xfr_partition-release-1.1.txt``,
+``tanana_xfr-record-1.1.txt`` and ``tanana_xfr-release-1.1.txt``. The
+partition's run was made at commit e29cb4a and the top's at 5d83d1a and
+e9f33a9, on the build of 5d83d1a; the later commits change no file that
+either level's build or sign-off reads, but ``runs/signoff.csv``, which the
+record wrote.
 
 The partition's layout is byte for byte that of release 1.0. A rebuild of it
 on the allocation's budgets met timing but failed its own sign-off (static
@@ -132,10 +147,15 @@ Partition budgets
 -----------------
 
 ``make allocation-check`` passes: the signed-off partition meets the
-allocation's budgets in both modes at SS, TT and FF. ``make budget-check``
+allocation's budgets in both modes at SS, TT and FF, with +4.8 ps of setup at
+SS and +0.4 ps of output hold at FF at the least, as the allocation leaves
+each level half of a path's slack less 10 ps. ``make budget-check``
 measures the budgets on the release 1.1 top and fails on hold in ``shift``::
 
-BUDGETCHECK
+   FAIL  slack        34 of 36 items passed, 208 s
+           fail hold/shift/TT: -3.1e-05 ns (at least 0), push_data[104] to u_push_aligner.beat_data_q[104]$_DFF_P_/D; 1 of 10639 endpoints miss, by 3.1e-05 ns in all
+           fail hold/shift/FF: -0.004823 ns (at least 0), push_data[104] to u_push_aligner.beat_data_q[104]$_DFF_P_/D; 6 of 10639 endpoints miss, by 0.01545 ns in all
+   budget check: FAIL
 
 In ``func`` the partition meets the measured budgets with +25.9 ps of setup
 at SS and +10.4 ps of hold at FF. In ``shift`` every port takes a least delay

@@ -25,12 +25,13 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | --- | --- | --- | --- |
 | 1.0 | 92cf7e5, layouts of b13e721 | Both levels and flat timing signed off from one clean `make signoff` | SIGNOFF PASS at both levels; setup +32.6 ps (partition), +16.2 ps (top), +17.3 ps (flat) at SS; hold +8.3, +7.6 and +8.8 ps at FF; 258.0 mW; top drop 1.72% VDD, 1.52% VSS |
 | 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
-| 1.1 | the commit that this row's record names | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
+| 1.1 | in progress: the fresh-clone run is not yet recorded | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
 
 ## Release 1.1
 
-Release 1.1 recovers area and power at the top, each at its cause, and
-keeps every target that release 1.0 met. Its record is
+Release 1.1 is not yet released: its record waits for the fresh clone's
+`make signoff`. It recovers area and power at the top, each
+at its cause, and keeps every target that release 1.0 met. Its record is
 [runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst), which
 gives the `make signoff` from a fresh clone, the release sign-off runs, and
 the buffer census and power by class of both releases.
@@ -39,8 +40,9 @@ the buffer census and power by class of both releases.
 is byte for byte that of release 1.0, gave SIGNOFF PASS at the release bars
 with the locked limits compared (29 checks). The rebuilt top gave SIGNOFF
 PASS in a whole run that recorded its figures (29 checks) and at the release
-bars. Flat timing passes in `func` and `shift` at SS and FF, and the own
-checks, the clock report and the hand-off with its view check pass.
+bars with the lock compared (30 checks). Flat timing passes in `func` and
+`shift` at SS and FF, and the own checks, the clock report and the hand-off
+with its view check pass.
 
 | Figure | Release 1.0 | Release 1.1 | Target |
 | --- | --- | --- | --- |
@@ -120,7 +122,7 @@ characterized.
 | Channels between partitions | <= 8 um | 7.236 um | release 1.1, floorplan check |
 | Global route at the inner banks | no overflow | 0 overflow; 1,138 nets west, 1,024 east | release 1.1, `reports/cut_nets.txt` |
 | Cells (estimates) | 24,000 a partition, 16,000 top | 19,650 a partition and 25,773 top at synthesis; 22,915 a partition and 38,296 top routed, 12,526 of the top's buffers | release 1.1, `make buffer-report` |
-| CI time | about 20 min | CITIME | `make test` |
+| CI time | about 20 min | 11 min 44 s, 13 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit ebaec3c, with a sign-off run of the top beside it); the function lane's top bench, mutants and coverage take 390 s of it | `make test` |
 
 ## Done
 
