@@ -10,10 +10,43 @@ rebuilt byte for byte in release 1.0.1, and its sign-off power table.
 Fresh clone
 -----------
 
-A ``make signoff`` from a fresh clone with an empty ``build/`` at commit
-e9f33a9 was running when this was written. Its partition layout, partition
-sign-off and top layout had passed, and its routed netlists, DEFs, SPEF and
-GDS equal those of the development build (``make compare-layouts``).
+This is the run that release 1.1 stands on. It was one ``make signoff`` from
+a fresh clone with an empty ``build/``, at commit e9f33a9, on 15 cores with
+the release sign-off runs and CI beside it. It built both levels from the RTL
+to GDS and passed every step in 143 minutes::
+
+  === layout-partition: make gds-partition views-partition handoff-views-partition
+  --- layout-partition passed in 188 s
+  === signoff-partition: signoff run signoff/xfr_partition.toml -j 4 --out build/signoff/xfr_partition
+  --- signoff-partition passed in 1794 s
+  === layout-top: make gds-top
+  --- layout-top passed in 612 s
+  === signoff-top: signoff run signoff/tanana_xfr.toml -j 4 --out build/signoff/tanana_xfr
+  --- signoff-top passed in 4528 s
+  === floorplan: make check-floorplan-partition check-floorplan-top
+  --- floorplan passed in 5 s
+  === checks: make checks
+  --- checks passed in 1102 s
+  === flat-timing: make flat-timing
+  --- flat-timing passed in 53 s
+  === clock-report: make clock-report
+  --- clock-report passed in 36 s
+  === allocation-check: make allocation-check
+  --- allocation-check passed in 156 s
+  === power-report: make power-report
+  --- power-report passed in 4 s
+  === handoff: make handoff
+  --- handoff passed in 82 s
+  11 passed, 0 failed
+
+  SIGNOFF PASS xfr_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tanana_xfr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone has no copy of the locked limits beside it, so ``lock`` had
+nothing to compare there. Its flat timing, clock report, power by class and
+drop check give the figures of this record, equal to those of the
+development build. The partition's layout is byte for byte that of
+release 1.0.
 
 Sign-off at the release bars
 ----------------------------
