@@ -26,14 +26,32 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The banks have a typical view only, so they take twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Macros with a typical view only are timed as the kit's cells move from TT to each corner.
+# BUFx4_ASAP7_75t_R at its smallest slew and load is 1.41 times slower at SS and 0.755 times as slow at FF,
+# and a macro then takes the cells' 5% on top: 1.41 x 1.05 = 1.481 late at SS, 0.755 x 0.95 = 0.717 early
+# at FF. TT and the other side of each corner keep twice the cells' derate, 1.10 late and 0.90 early.
+# The corner is that of the cell libraries read: a session that holds SS and FF together, as the layout's
+# does, takes SS's late figure and FF's early one at both, since each binds only on its own corner's side.
+set macro_corners {}
+foreach library [get_libs *] {
+    if {[regexp {^asap7sc7p5t_.*_(SS|TT|FF)_} [get_name $library] -> library_corner]
+            && $library_corner ni $macro_corners} {
+        lappend macro_corners $library_corner
+    }
+}
+if {![llength $macro_corners]} {
+    error "no ASAP7 cell library of SS, TT or FF is read, so the macros' derates have no corner"
+}
+set macro_late_derate [expr {"SS" in $macro_corners ? 1.481 : 1.10}]
+set macro_early_derate [expr {"FF" in $macro_corners ? 0.717 : 0.90}]
+# The banks have a typical view only.
+set_timing_derate -early $macro_early_derate -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late $macro_late_derate -cell_delay [get_lib_cells */fakeram_256x128]
 # The window macros have a typical view only too, and are seen only where the partitions are read flat.
 set window_macros [get_lib_cells -quiet */fakeregfile_128x64]
 if {[llength $window_macros]} {
-    set_timing_derate -early 0.90 -cell_delay $window_macros
-    set_timing_derate -late 1.10 -cell_delay $window_macros
+    set_timing_derate -early $macro_early_derate -cell_delay $window_macros
+    set_timing_derate -late $macro_late_derate -cell_delay $window_macros
 }
 
 # Drivers and loads
