@@ -89,24 +89,33 @@ switch $timed_level {
 
 # Name the side that the corner signs off
 # The late derate moves setup at the slow corner, and the early derate moves hold at the fast one. The
-# derates are kept in hundredths, so that the steps add up exactly. The kit's ratios are those of
-# BUFx4_ASAP7_75t_R at its smallest slew and load, SS or FF over TT, for each output edge.
+# derates are kept in hundredths, so that the steps add up exactly. The sign-off derates are those of the
+# constraints, the kit's ratio with the cells' 5%, and the kit's ratios alone are those of BUFx4_ASAP7_75t_R
+# at its smallest slew and load, SS or FF over TT, for each output edge.
 if {$corner eq "SS"} {
     set side max
     set sense late
     set check setup
-    set signoff_derate 110
+    set signoff_derate 148.1
     set direction 1
     set bound 300
-    set kit_ratios {141 "kit ratio, rising" 152 "kit ratio, falling" 148 "kit rising ratio with the cells' 5% derate"}
+    set kit_ratios {141 "kit ratio, rising" 152 "kit ratio, falling"}
 } else {
     set side min
     set sense early
     set check hold
-    set signoff_derate 90
+    set signoff_derate 71.7
     set direction -1
     set bound 0
-    set kit_ratios {75.5 "kit ratio, rising" 72.2 "kit ratio, falling" 71.7 "kit rising ratio with the cells' 5% derate"}
+    set kit_ratios {75.5 "kit ratio, rising" 72.2 "kit ratio, falling"}
+}
+
+# Stop if the constraints time the macros at another derate
+foreach kind $kinds {
+    set applied [expr {$sense eq "late" ? $::macro_late_derate : $::macro_early_derate}]
+    if {abs($applied * 100.0 - $signoff_derate) > 0.01} {
+        stop "the constraints time $kind at a $sense derate of $applied, not [expr {$signoff_derate / 100.0}]"
+    }
 }
 set coarse_step 5
 
@@ -217,7 +226,7 @@ proc sweep {swept channel} {
     set failing ""
     if {![dict get $result closed]} {
         set failing $result
-        for {set value [expr {$signoff_derate - $direction}]} {abs($value - $signoff_derate) <= 10} {incr value [expr {-$direction}]} {
+        for {set value [expr {$signoff_derate - $direction}]} {abs($value - $signoff_derate) <= 10} {set value [expr {$value - $direction}]} {
             set result [measure $swept $value]
             note $channel $label $result
             lappend steps $result
@@ -276,6 +285,9 @@ set faults {}
 foreach swept $sweeps {
     set label [join $swept "+"]
     lassign [sweep $swept $step_file] passing failing steps
+    if {$passing ne "" && ([dict get $passing derate] - $signoff_derate) * $direction < 0} {
+        lappend faults "$label closes $check only at [derate_text [dict get $passing derate]], short of the sign-off derate"
+    }
     if {$passing eq ""} {
         lappend faults "$label does not close $check even at [derate_text [dict get $failing derate]]"
         set limit_text "none within 0.10 of sign-off"
