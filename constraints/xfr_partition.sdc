@@ -58,6 +58,11 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 }
 set ::budget_section boundary
 source $::budget_file
+# Hold-side drivers and loads of the spine inputs in shift
+if {$::mode eq "shift"} {
+    set ::budget_section shift_boundary
+    source $::budget_file
+}
 
 set outside [at_mean_arrival clk]
 set microengine_inputs [get_ports me_* -filter "direction == input"]
@@ -99,4 +104,8 @@ if {$::mode ne "shift"} {
     set tester_budget 4000
     set_input_delay {*}$outside -max $tester_budget [concat $microengine_inputs $spine_inputs]
     set_output_delay {*}$outside -max $tester_budget [concat $microengine_outputs $spine_outputs]
+
+    # Least delays of the spine ports, whose top registers drive them in shift as in functional mode
+    set ::budget_section shift
+    source $::budget_file
 }

@@ -5,7 +5,7 @@ PARTITION_BUDGETS := constraints/xfr_partition_budgets.sdc
 PARTITION_PORTS := signoff/xfr_partition.ports.toml
 PARTITION_SHARES := flow/top/partition_shares.tcl
 
-.PHONY: budgets budget-measure budget-check allocation allocation-check
+.PHONY: budgets budgets-shift budget-measure budget-check allocation allocation-check
 
 # Write the partition's budgets, its sign-off entries and the top's shares from the allocation
 # The files are committed, and the partition's constraints read them, so they are written only on request.
@@ -29,18 +29,31 @@ BUDGET_CHECK_INPUTS = $(addprefix $(BUDGET_CHECK_TOP)/,final.odb final.spef) \
 	$(addprefix $(BUDGET_CHECK_PARTITION)/,final.odb final.spef final.def synth/xfr_partition.v) \
 	$(addprefix $(BUDGET_CHECK_VIEWS)/,xfr_partition_SS.lib xfr_partition_FF.lib)
 
-# Measure one round of budgets on the top into a folder, with the partition's drivers from a budgets file
+# Measure the partition's reference terms in one mode into a folder, with the drivers of a budgets file
+define measure_reference
+RESULTS=$(BUDGET_CHECK_TOP)/ PARTITION_RESULTS=$(BUDGET_CHECK_PARTITION) BUDGET_REPORTS=$(1) REFERENCE_BUDGETS=$(2) \
+	BUDGET_MODE=$(3) $(LAYOUT) scripts/partition_reference.tcl > $(1)/logs/partition_reference_$(3).log 2>&1
+@$(STAGE_LOG_CHECK) $(1)/logs/partition_reference_$(3).log
+endef
+
+# Measure the budgets of one mode on the top into a budgets file and its sign-off entries
+# The shift pass replaces only the shift section of files that the functional pass wrote.
+define write_budgets
+RESULTS=$(BUDGET_CHECK_TOP)/ PARTITION_VIEWS=$(BUDGET_CHECK_VIEWS) BUDGET_REPORTS=$(1) \
+	BUDGET_FILE=$(2) PORT_FILE=$(3) BUDGET_MODE=$(4) \
+	$(LAYOUT) scripts/partition_budgets.tcl > $(1)/logs/partition_budgets_$(4).log 2>&1
+@$(STAGE_LOG_CHECK) $(1)/logs/partition_budgets_$(4).log
+@grep '^Budgets:' $(1)/logs/partition_budgets_$(4).log | sort -u
+endef
+
+# Measure one round of budgets in both modes on the top into a folder, with the partition's drivers from a budgets file
 define measure_budgets
 @mkdir -p $(1)/logs
-@echo "partition_reference.tcl and partition_budgets.tcl into $(1)"
-RESULTS=$(BUDGET_CHECK_TOP)/ PARTITION_RESULTS=$(BUDGET_CHECK_PARTITION) BUDGET_REPORTS=$(1) REFERENCE_BUDGETS=$(2) \
-	$(LAYOUT) scripts/partition_reference.tcl > $(1)/logs/partition_reference.log 2>&1
-@$(STAGE_LOG_CHECK) $(1)/logs/partition_reference.log
-RESULTS=$(BUDGET_CHECK_TOP)/ PARTITION_VIEWS=$(BUDGET_CHECK_VIEWS) BUDGET_REPORTS=$(1) \
-	BUDGET_FILE=$(1)/xfr_partition_budgets.sdc PORT_FILE=$(1)/xfr_partition.ports.toml \
-	$(LAYOUT) scripts/partition_budgets.tcl > $(1)/logs/partition_budgets.log 2>&1
-@$(STAGE_LOG_CHECK) $(1)/logs/partition_budgets.log
-@grep '^Budgets:' $(1)/logs/partition_budgets.log | sort -u
+@echo "partition_reference.tcl and partition_budgets.tcl in func and shift into $(1)"
+$(call measure_reference,$(1),$(2),func)
+$(call measure_reference,$(1),$(2),shift)
+$(call write_budgets,$(1),$(1)/xfr_partition_budgets.sdc,$(1)/xfr_partition.ports.toml,func)
+$(call write_budgets,$(1),$(1)/xfr_partition_budgets.sdc,$(1)/xfr_partition.ports.toml,shift)
 endef
 
 # Measure the budgets on the top as it was built with the partition
@@ -53,9 +66,18 @@ budget-measure:
 	$(call measure_budgets,$(BUDGET_CHECK)/first,$(PARTITION_BUDGETS))
 	$(call measure_budgets,$(BUDGET_CHECK),$(BUDGET_CHECK)/first/xfr_partition_budgets.sdc)
 
+# Write the shift least delays of the spine ports, measured on the top in build/, into the committed budgets
+# The drivers, loads and functional budgets that the partition was built on stay as they are. The reference terms
+# are those of the check's second round, whose hold-side drivers this pass chooses again from the same top.
+budgets-shift: budget-measure
+	$(call write_budgets,$(BUDGET_CHECK),$(PARTITION_BUDGETS),$(PARTITION_PORTS),shift)
+	python3 scripts/budget_shift.py --sections $(PARTITION_BUDGETS)
+
 # Time the partition against the measured budgets in both modes at every corner, with sign-off's slack check alone
+# The measured file must carry least delays in both modes, so that shift is not timed at the tester's 0 unseen.
 budget-check: budget-measure
 	@test -s $(BUDGET_CHECK_SDC) || { echo "budget check: $(BUDGET_CHECK_SDC) is missing"; exit 1; }
+	python3 scripts/budget_shift.py --sections $(BUDGET_CHECK)/xfr_partition_budgets.sdc
 	@echo "signoff slack of xfr_partition against $(BUDGET_CHECK_SDC)"
 	signoff run signoff/xfr_partition_budget_check.toml --only slack -j $(THREADS) --out $(BUDGET_CHECK)/signoff \
 		-D partition=$(BUDGET_CHECK_PARTITION) -D budgets=$(BUDGET_CHECK) -D budget_sdc=$(BUDGET_CHECK_SDC) \

@@ -25,6 +25,7 @@ DELAY = re.compile(r"^    set_(input|output)_delay\s+\S+\s+-(max|min)\s+(-?[\d.]
 BOUND = re.compile(r"set_max_delay\s.*-from \[get_ports \{(\S+)\}\]\s+-to \[get_ports \{(\S+)\}\]\s+(-?[\d.]+)")
 DRIVER = re.compile(r"set_driving_cell -lib_cell (\S+) -pin (\S+) \[get_ports \{([^}]+)\}\]")
 LOAD = re.compile(r"set_load\s+(?:-(max|min)\s+)?([\d.]+)\s+\[get_ports \{([^}]+)\}\]")
+SECTION = re.compile(r'budget_section eq "(\w+)"')
 
 
 def dictionary_key(name):
@@ -41,10 +42,20 @@ def floor_tenth(value):
 
 
 def read_budgets(path):
-    """Read a budgets file: drivers, loads, each port's delays and each straight path's bound."""
+    """Read a budgets file: drivers, loads, each port's delays and each straight path's bound.
+
+    The shift sections are left out, because the allocation splits the functional paths only.
+    """
     drivers, input_loads, output_loads, delays, bounds = {}, {}, {}, {}, {}
+    section = None
     with open(path) as handle:
         for line in handle:
+            match = SECTION.search(line)
+            if match:
+                section = match.group(1)
+                continue
+            if section and section.startswith("shift"):
+                continue
             match = DRIVER.search(line)
             if match:
                 cell, pin, port = match.groups()
@@ -191,8 +202,8 @@ def write_budgets(rows, path, table, port_file, shares_file):
              "# Each delay counts from the mean clock arrival at the partition's registers. It is the top's share of the",
              f"# path, with the guard band of {GUARD_BAND:.0f} ps added to a largest delay and taken off a least one. An input's delay",
              "# ends at the input of its driver below, whose delay the partition's timing adds. The partition's",
-             "# constraints read this file twice: once for the drivers and loads, before the budgets' reference",
-             "# register is chosen, and once in functional mode for the budgets.",
+             "# constraints read the drivers and loads before the budgets' reference register is chosen, and then",
+             "# the functional budgets. Scan shift keeps a least delay of 0 at every port, as this file has no shift section.",
              "",
              'if {$::budget_section eq "boundary"} {',
              "    # Drivers of the top at each input pin, with the top's load beyond the pin",
@@ -209,7 +220,7 @@ def write_budgets(rows, path, table, port_file, shares_file):
         if row["direction"] == "output":
             lines.append(f"    set_load -max {row['load_max_ff']} [get_ports {{{row['port']}}}]")
             lines.append(f"    set_load -min {row['load_min_ff']} [get_ports {{{row['port']}}}]")
-    lines.append("} else {")
+    lines.append('} elseif {$::budget_section eq "delays"} {')
 
     directions = {row["port"]: row["direction"] for row in ports}
     for kind in ["Microengine inputs", "Microengine outputs", "Spine inputs", "Spine outputs"]:

@@ -17,9 +17,30 @@ if {[info exists ::env(PORT_FILE)]} {
 }
 set corners {SS FF}
 
-# Read the routed top and its extracted wires with the sign-off constraints of functional mode
+# Measure in functional mode unless BUDGET_MODE names scan shift
+# The shift pass measures only the least delays of the spine ports, and replaces the shift section at the end of
+# a budgets file that the functional pass wrote, so it runs after that pass.
+set budget_mode func
+if {[info exists ::env(BUDGET_MODE)]} {
+    set budget_mode $::env(BUDGET_MODE)
+}
+if {$budget_mode ni {func shift}} {
+    error "BUDGET_MODE is $budget_mode, not func or shift"
+}
+set reference_file $reports/partition_reference.txt
+if {$budget_mode eq "shift"} {
+    set reference_file $reports/partition_reference_shift.txt
+}
+
+# Give whether a port is a spine port, which the top's registers drive in shift as in functional mode
+# The microengine and scan ports keep the tester's budget in shift.
+proc spine_port {name} {
+    expr {$name ne "clk" && ![string match me_* $name] && ![string match scan_* $name]}
+}
+
+# Read the routed top and its extracted wires with the sign-off constraints of the mode
 read_db $results/final.odb
-set mode func
+set mode $budget_mode
 set clock_tree_built 1
 foreach corner $corners {
     read_spef -corner $corner $results/final.spef
@@ -31,7 +52,7 @@ set terms [dict create]
 set driver_delays [dict create]
 set references [dict create]
 set feedthroughs {}
-set channel [open $reports/partition_reference.txt]
+set channel [open $reference_file]
 foreach line [split [read $channel] "\n"] {
     switch -- [lindex $line 0] {
         port {
@@ -39,7 +60,7 @@ foreach line [split [read $channel] "\n"] {
             dict set terms $direction $name $corner $side $term
             if {$direction eq "input"} {
                 if {$driver_delay eq ""} {
-                    error "the partition reference of $name has no driver delay; run scripts/partition_reference.tcl again"
+                    error "the partition reference of $name in $reference_file has no driver delay; run scripts/partition_reference.tcl again"
                 }
                 dict set driver_delays $name $corner $side $driver_delay
             }
@@ -56,7 +77,7 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 foreach corner $corners {
     if {![dict exists $references $corner]} {
-        error "the partition reference of $corner is missing from $reports/partition_reference.txt"
+        error "the partition reference of $corner is missing from $reference_file"
     }
 }
 
@@ -209,13 +230,16 @@ foreach instance $instances {
             continue
         }
         set name [$mterm getName]
+        if {$budget_mode eq "shift" && ![spine_port $name]} {
+            continue
+        }
         set pin_name "$instance/$name"
         set pin [get_pins $pin_name]
         set direction [expr {[$mterm getIoType] eq "INPUT" ? "input" : "output"}]
         dict set budgets $name direction $direction
         foreach corner $corners {
             dict set loads $name $instance $corner [outside_load $pin_name $corner]
-            foreach side {max min} {
+            foreach side [expr {$budget_mode eq "shift" ? "min" : "max min"}] {
                 if {$direction eq "input"} {
                     set path [worst_path -to $pin -path_delay $side -scenes $corner]
                 } else {
@@ -253,23 +277,26 @@ foreach instance $instances {
 
 # Give each input the top's driver and outside load of the partition where its setup slack at SS is least
 # That slack counts the slew at the pin through the partition's view, so the model pin is the one whose arrival
-# and slew bind together. The partition's constraints repeat that driver and load, so an input's budget is the
-# top's arrival at the pin less the delay of the partition's model of that driver at the same corner and side.
+# and slew bind together. In shift, whose setup side is the tester's, the hold slack at FF chooses instead. The
+# partition's constraints repeat that driver and load, so an input's budget is the top's arrival at the pin less
+# the delay of the partition's model of that driver at the same corner and side.
 # The partition's own timing then adds the model back, and sees each pin's arrival as the top does. The model's
 # delay is taken off rather than the top driver's own, because the model starts from a sharp edge: the top's
 # drivers, behind their own wires, took 25 ps more at the median at SS on the release 1.0 top.
 set models [dict create]
+lassign [expr {$budget_mode eq "shift" ? "FF min" : "SS max"}] model_corner model_side
 dict for {name by_instance} $arrivals {
     set model ""
     set least ""
     dict for {instance by_corner} $by_instance {
-        if {[dict exists $by_corner SS max] && ($least eq "" || [lindex [dict get $by_corner SS max] 6] < $least)} {
-            set least [lindex [dict get $by_corner SS max] 6]
+        if {[dict exists $by_corner $model_corner $model_side]
+                && ($least eq "" || [lindex [dict get $by_corner $model_corner $model_side] 6] < $least)} {
+            set least [lindex [dict get $by_corner $model_corner $model_side] 6]
             set model $instance
         }
     }
     if {$model eq ""} {
-        error "no path of the top reaches $name at SS"
+        error "no $model_side path of the top reaches $name at $model_corner"
     }
     dict set models $name $model
     dict for {instance by_corner} $by_instance {
@@ -287,6 +314,177 @@ dict for {name by_instance} $arrivals {
             }
         }
     }
+}
+
+# Give the top's driving cell of a partition pin as {cell pin stood_in}
+# A drive-8 buffer of the same threshold stands in for a stronger driver, which sign-off does not take as a port model.
+proc model_driver {model name} {
+    set iterm [[[ord::get_db_block] findInst $model] findITerm $name]
+    set cell ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set cell [list [[[$other getInst] getMaster] getName] [[$other getMTerm] getName]]
+        }
+    }
+    if {$cell eq ""} {
+        error "the top drives $model/$name from no cell"
+    }
+    if {[regexp {^(BUF|INV)x(\d+)f?(_ASAP7_75t_\w+)$} [lindex $cell 0] -> kind strength flavour] && $strength > 8} {
+        if {$kind eq "INV" && ![llength [get_lib_cells -quiet */INVx8$flavour]]} {
+            error "no drive-8 inverter stands in for the top's [lindex $cell 0] at $model/$name"
+        }
+        return [list ${kind}x8$flavour [lindex $cell 1] 1]
+    }
+    return [list {*}$cell 0]
+}
+
+# Round a budget outwards to 0.1 ps
+proc rounded {value side} {
+    expr {$side eq "max" ? ceil($value * 10) / 10.0 : floor($value * 10) / 10.0}
+}
+
+# Write the least delays of scan shift into the budgets file and sign-off's entries
+# In shift the spine ports are driven by the same top registers as in functional mode, so their hold side takes
+# the top's least time and the driver of the partition where the hold slack at FF is least. Their largest delays
+# stay at the tester's budget, and their setup side keeps the functional driver. The functional sections of
+# both files are kept as they are, and a shift section written before is replaced.
+if {$budget_mode eq "shift"} {
+    set tester_budget_ns 4.0
+    set section_start "# Scan shift least delays of the spine ports, generated by scripts/partition_budgets.tcl in shift mode"
+    set entries_start "# Scan shift entries of the spine ports, generated by scripts/partition_budgets.tcl in shift mode"
+
+    # Keep what comes before an earlier shift section of a file
+    proc kept_part {path start} {
+        if {![file readable $path]} {
+            error "$path is missing; the functional pass writes it first"
+        }
+        set channel [open $path]
+        set text [read $channel]
+        close $channel
+        set end [string first "\n$start\n" "\n$text"]
+        if {$end >= 0} {
+            set text [string range $text 0 [expr {$end - 1}]]
+        }
+        return [string trimright $text]
+    }
+    set kept_budgets [kept_part $budget_file $section_start]
+    if {[string first "\} elseif \{\$::budget_section eq \"delays\"\} \{" $kept_budgets] < 0} {
+        error "$budget_file has no delays section of its own, so its functional budgets would also apply in shift"
+    }
+    set kept_entries [kept_part $port_file $entries_start]
+
+    # Choose the hold-side driver of each input and round each least delay
+    set drivers [dict create]
+    set figures [dict create]
+    set stronger 0
+    foreach name [lsort -dictionary [dict keys $budgets]] {
+        if {![dict exists $budgets $name min]} {
+            continue
+        }
+        dict set figures $name [rounded [lindex [dict get $budgets $name min] 0] min]
+        if {[dict get $budgets $name direction] eq "input"} {
+            set model [dict get $models $name]
+            lassign [model_driver $model $name] cell cell_pin stood_in
+            set load [tcl::mathfunc::max {*}[dict values [dict get $loads $name $model]]]
+            dict set drivers $name [list $cell $cell_pin [format %.2f [expr {ceil($load * 100) / 100.0}]]]
+            incr stronger $stood_in
+        }
+    }
+    set left {}
+    set unconnected {}
+    foreach mterm [[[$block findInst [lindex $instances 0]] getMaster] getMTerms] {
+        set name [$mterm getName]
+        if {[$mterm getSigType] eq "SIGNAL" && [spine_port $name] && ![dict exists $figures $name]} {
+            lappend left [regsub {\[\d+\]$} $name {[*]}]
+            if {![dict exists $budgets $name]} {
+                lappend unconnected $name
+            }
+        }
+    }
+    set left [lsort -unique $left]
+
+    # Write the budgets' shift section
+    set lines [list $kept_budgets "" $section_start]
+    lappend lines "# Measured on [string trimright $results /]/final.odb with its extracted wires in shift, and the partition's reference terms in"
+    lappend lines "# $reference_file. Each least delay counts from the mean clock arrival at the partition's registers"
+    lappend lines "# and is the least of the four partitions at SS and FF. An input's least delay ends at the input of its"
+    lappend lines "# hold-side driver below. The partition's constraints read the drivers and loads after the functional"
+    lappend lines "# ones, and the least delays in shift after the tester's budget."
+    lappend lines "if {\$::budget_section eq \"shift_boundary\"} {"
+    lappend lines "    # Hold-side drivers of the spine inputs, from the partition where the hold slack at FF is least"
+    lappend lines "    if {!\[info exists ::port_drivers\] || \$::port_drivers} {"
+    dict for {name cell} $drivers {
+        lappend lines [format "        set_driving_cell -min -lib_cell %s -pin %s \[get_ports {%s}\]" {*}[lrange $cell 0 1] $name]
+    }
+    lappend lines "    }" "" "    # Hold-side outside load of the same partition, which the driver sees beside the partition's own"
+    dict for {name cell} $drivers {
+        lappend lines [format "    set_load -min %s \[get_ports {%s}\]" [lindex $cell 2] $name]
+    }
+    lappend lines "} elseif {\$::budget_section eq \"shift\"} {"
+    foreach {kind command} {input set_input_delay output set_output_delay} {
+        set block_lines {}
+        dict for {name least} $figures {
+            if {[dict get $budgets $name direction] eq $kind} {
+                lappend block_lines [format "    %s {*}\$outside -min %.1f \[get_ports {%s}\]" $command $least $name]
+            }
+        }
+        if {[llength $block_lines]} {
+            lappend lines "" "    # Spine ${kind}s" {*}$block_lines
+        }
+    }
+    lappend lines "}"
+    if {[llength $left]} {
+        lappend lines "" "# No path of the top in shift reaches these spine ports, so their least delay stays 0:" \
+            "# [join $left {, }]"
+    }
+    set output [open $budget_file.new w]
+    puts $output [join $lines "\n"]
+    close $output
+
+    # Write sign-off's shift entries of the same figures, in ns
+    set lines [list $kept_entries "" $entries_start]
+    lappend lines "# Each entry is one spine port: its least delay in shift, with the tester's budget as its largest."
+    dict for {name least} $figures {
+        lappend lines "" "\[\[timing.port\]\]" "name = \[\"$name\"\]" "modes = \[\"shift\"\]"
+        lappend lines [format "%s_ns = \[%.4f, %.4f\]" [dict get $budgets $name direction] [expr {$least / 1000.0}] \
+            $tester_budget_ns]
+    }
+    set output [open $port_file.new w]
+    puts $output [join $lines "\n"]
+    close $output
+    file rename -force $budget_file.new $budget_file
+    file rename -force $port_file.new $port_file
+    puts "Budgets: shift least delays of [dict size $figures] spine ports written to $budget_file and $port_file"
+    puts "Budgets: $stronger shift inputs driven by a drive-8 buffer in place of the top's stronger one"
+    puts "Budgets: spine ports without a path of the top in shift: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+
+    # Report each port with the path that sets it, and its functional and hold-side drivers
+    set report [open $reports/partition_budgets_shift.txt w]
+    puts $report "Partition least delays in scan shift from the top's clock tree, ps"
+    puts $report ""
+    puts $report [format "%-24s %-6s %8s %-6s %-22s %-22s %s" port dir min from "hold driver" "functional driver" \
+        "top register of the least path"]
+    dict for {name least} $figures {
+        lassign [dict get $budgets $name min] budget instance corner top_register
+        set functional "-"
+        set hold "-"
+        if {[dict exists $drivers $name]} {
+            set hold [lindex [dict get $drivers $name] 0]
+            set escaped [regsub -all {[][]} $name {\\&}]
+            regexp -line "set_driving_cell -lib_cell (\\S+) -pin \\S+ \\\[get_ports \\{$escaped\\}\\\]" $kept_budgets -> functional
+        }
+        puts $report [format "%-24s %-6s %8.1f %-6s %-22s %-22s %s" $name [dict get $budgets $name direction] $least \
+            "[string range $instance end end] $corner" $hold $functional \
+            [expr {[llength $top_register] ? [format "%s at %.1f" {*}$top_register] : "-"}]]
+    }
+    if {[llength $left]} {
+        puts $report ""
+        puts $report "Without a path of the top in shift: [join $left {, }]"
+        puts $report "Not connected at the top: [expr {[llength $unconnected] ? [join $unconnected {, }] : {none}}]"
+    }
+    close $report
+    puts "Budgets: report in $reports/partition_budgets_shift.txt"
+    exit
 }
 
 # Hold microengine budgets to the top's port budgets
@@ -333,25 +531,9 @@ foreach name [dict keys $loads] {
             }
         }
     }
-    set iterm [[$block findInst $model] findITerm $name]
-    set cell ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set cell [list [[[$other getInst] getMaster] getName] [[$other getMTerm] getName]]
-        }
-    }
-    if {$cell eq ""} {
-        error "the top drives $model/$name from no cell"
-    }
-
-    # Stand a drive-8 buffer of the same threshold in for a stronger driver, which sign-off does not take as a port model
-    if {[regexp {^(BUF|INV)x(\d+)f?(_ASAP7_75t_\w+)$} [lindex $cell 0] -> kind strength flavour] && $strength > 8} {
-        set cell [list ${kind}x8$flavour [lindex $cell 1]]
-        if {$kind eq "INV" && ![llength [get_lib_cells -quiet */INVx8$flavour]]} {
-            error "no drive-8 inverter stands in for the top's [lindex $cell 0] at $model/$name"
-        }
-        incr stronger
-    }
+    lassign [model_driver $model $name] cell_name cell_pin stood_in
+    set cell [list $cell_name $cell_pin]
+    incr stronger $stood_in
     set load [tcl::mathfunc::max {*}[dict values [dict get $by_instance $model]]]
     dict set boundary $name max [list {*}$cell $load]
     dict set boundary $name min [list {*}$cell $load]
@@ -421,11 +603,6 @@ proc port_kind {name direction} {
     return "$place ${direction}s"
 }
 
-# Round a budget outwards to 0.1 ps
-proc rounded {value side} {
-    expr {$side eq "max" ? ceil($value * 10) / 10.0 : floor($value * 10) / 10.0}
-}
-
 # Write the drivers and loads, then one budget a port
 # Writing a new file and renaming it keeps the old file whole if this session stops.
 set lines [list "# Partition port budgets measured on the routed top, generated by scripts/partition_budgets.tcl" \
@@ -434,8 +611,8 @@ lappend lines "# Measured on [string trimright $results /]/final.odb with its ex
 lappend lines "# $reports/partition_reference.txt. Each delay counts from the mean clock arrival at the"
 lappend lines "# partition's registers and is the worst of the four partitions at SS and FF. An input's delay"
 lappend lines "# ends at the input of its driver below, whose delay the partition's timing adds. The partition's"
-lappend lines "# constraints read this file twice: once for the drivers and loads, before the budgets' reference"
-lappend lines "# register is chosen, and once in functional mode for the budgets."
+lappend lines "# constraints read the drivers and loads before the budgets' reference register is chosen, and then"
+lappend lines "# the budgets of their mode. The shift pass of this script adds the least delays of scan shift at the end."
 lappend lines "" "if {\$::budget_section eq \"boundary\"} {"
 lappend lines "    # Drivers of the top at each input pin, with the top's load beyond the pin"
 lappend lines "    if {!\[info exists ::port_drivers\] || \$::port_drivers} {"
@@ -458,7 +635,7 @@ foreach name [lsort -dictionary [dict keys $boundary]] {
     }
 }
 lappend lines {*}$driver_lines "    }" "" "    # Outside load of each input, which the driver sees beside the partition's own" {*}$input_load_lines
-lappend lines "" "    # Load of the top at each output pin" {*}$output_load_lines "} else {"
+lappend lines "" "    # Load of the top at each output pin" {*}$output_load_lines "} elseif {\$::budget_section eq \"delays\"} {"
 set written [dict create]
 foreach kind {{Microengine inputs} {Microengine outputs} {Spine inputs} {Spine outputs}} {
     set command [expr {[string match *inputs $kind] ? "set_input_delay" : "set_output_delay"}]
@@ -483,7 +660,7 @@ foreach kind {{Microengine inputs} {Microengine outputs} {Spine inputs} {Spine o
 }
 
 # Take a least delay above 0 as 0 in layout
-# The layout repairs hold in one session for both modes, and scan shift keeps a least delay of 0 at every port.
+# The layout repairs hold in one session for both modes, and scan shift keeps 0 at the microengine and scan ports.
 set layout_lines {}
 foreach {command kind} {set_input_delay inputs set_output_delay outputs} {
     set above [lsort -dictionary [dict keys [dict filter $written script {name figures} {
@@ -494,7 +671,7 @@ foreach {command kind} {set_input_delay inputs set_output_delay outputs} {
     }
 }
 if {[llength $layout_lines]} {
-    lappend lines "" "    # Layout repairs hold for scan shift too, whose least delay is 0 at every port" \
+    lappend lines "" "    # Layout repairs hold for scan shift too, whose least delay is 0 at the microengine and scan ports" \
         "    if {\[info exists ::scan_enable_free\] && \$::scan_enable_free} {" {*}$layout_lines "    }"
 }
 

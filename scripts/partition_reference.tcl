@@ -12,12 +12,24 @@ if {[info exists ::env(PARTITION_RESULTS)]} {
 }
 set corners {SS FF}
 
+# Measure in functional mode unless BUDGET_MODE names scan shift
+set mode func
+if {[info exists ::env(BUDGET_MODE)]} {
+    set mode $::env(BUDGET_MODE)
+}
+if {$mode ni {func shift}} {
+    error "BUDGET_MODE is $mode, not func or shift"
+}
+set reference_file $reports/partition_reference.txt
+if {$mode eq "shift"} {
+    set reference_file $reports/partition_reference_shift.txt
+}
+
 # Read the routed partition, its extracted wires and then its constraints, in sign-off's order
 read_db $partition_results/final.odb
 foreach corner $corners {
     read_spef -corner $corner $partition_results/final.spef
 }
-set mode func
 set clock_tree_built 1
 
 # Take the drivers and loads of another budgets file where one is named, so that its own driver models are measured
@@ -25,7 +37,7 @@ if {[info exists ::env(REFERENCE_BUDGETS)]} {
     set budget_file $::env(REFERENCE_BUDGETS)
 }
 read_sdc constraints/xfr_partition.sdc
-puts "Partition reference: [get_full_name [lindex [at_mean_arrival clk] end]]"
+puts "Partition reference: [get_full_name [lindex [at_mean_arrival clk] end]] in $mode"
 
 # Give every value of a labelled line of a path report, from its delay or its time column
 proc report_values {text label column} {
@@ -52,7 +64,7 @@ proc port_arrival {corner side} {
 # recorded apart because the budgets take it off the top's arrival at the pin. An output
 # budget ends at the reference register's clock less the uncertainty, plus the pessimism credit that the
 # tree gives the launching register. Both are kept relative to the clock port, as the timing view is.
-set output [open $reports/partition_reference.txt.new w]
+set output [open $reference_file.new w]
 set registers [all_registers -clock_pins]
 set counts [dict create]
 foreach corner $corners {
@@ -127,7 +139,7 @@ foreach corner $corners {
         [mean_clock_arrival clk $corner]]
 }
 close $output
-file rename -force $reports/partition_reference.txt.new $reports/partition_reference.txt
+file rename -force $reference_file.new $reference_file
 dict for {key count} $counts {
     puts "Partition reference: $key $count ports"
 }
