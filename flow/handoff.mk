@@ -142,8 +142,11 @@ CHECK_VIEWS_MODES ?= $(HANDOFF_MODES)
 CHECK_VIEWS_CORNERS ?= SS FF
 
 # One folder of views, for example CHECK_VIEWS_DESIGN=xfr_partition CHECK_VIEWS_FOLDER=build/partition/views
-# CHECK_VIEWS_SDC names another folder for the constraints of each mode.
+# CHECK_VIEWS_SDC names another folder for the constraints of each mode, and CHECK_VIEWS_SIGNOFF the level's
+# sign-off folder, whose port slacks the views are compared with. A folder of views that holds a folder
+# signoff is compared with that one.
 CHECK_VIEWS_SDC ?= $(CHECK_VIEWS_FOLDER)
+CHECK_VIEWS_SIGNOFF ?= $(firstword $(wildcard $(CHECK_VIEWS_FOLDER)/signoff) $(BUILD)/signoff/$(CHECK_VIEWS_DESIGN))
 
 check-views-folder:
 	@test -n "$(CHECK_VIEWS_DESIGN)" -a -n "$(CHECK_VIEWS_FOLDER)" \
@@ -156,6 +159,7 @@ check-views-folder:
 			echo "check_views.tcl for $(CHECK_VIEWS_DESIGN), $$mode at $$corner"; \
 			DESIGN=$(CHECK_VIEWS_DESIGN) VIEWS=$(CHECK_VIEWS_FOLDER) CONSTRAINTS=$(CHECK_VIEWS_SDC) MODE=$$mode \
 				CORNER=$$corner RESULTS=$(CHECK_VIEWS)/$(CHECK_VIEWS_DESIGN) SETTINGS=$(CHECK_VIEWS_SETTINGS) \
+				SIGNOFF=$(CHECK_VIEWS_SIGNOFF) \
 				$(LAYOUT) scripts/check_views.tcl > $$log 2>&1; \
 			status=$$?; \
 			grep '^View check:' $$log; \
@@ -170,14 +174,14 @@ check-views-folder:
 	if [ -n "$$failed" ]; then echo "View check: FAIL: $(CHECK_VIEWS_DESIGN) at$$failed"; exit 1; fi; \
 	echo "View check: PASS: $(CHECK_VIEWS_DESIGN)"
 
-# Both levels of the hand-off, one after the other, and fail at the end if either failed
+# Both levels of the hand-off, one after the other, each against its own sign-off, and fail at the end if either failed
 CHECK_VIEWS_INPUTS := $(filter %.lef %.lib %.sdc,$(HANDOFF_PARTITION_FILES) $(HANDOFF_TOP_FILES))
 
 check-views: $(CHECK_VIEWS_INPUTS)
 	@failed=""; \
 	for level in xfr_partition tanana_xfr; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-folder CHECK_VIEWS_DESIGN=$$level \
-			CHECK_VIEWS_FOLDER=$(HANDOFF)/$$level || failed="$$failed $$level"; \
+			CHECK_VIEWS_FOLDER=$(HANDOFF)/$$level CHECK_VIEWS_SIGNOFF=$(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "view check failed:$$failed"; exit 1; fi; \
 	echo "view check passed"
