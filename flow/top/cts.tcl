@@ -369,12 +369,12 @@ puts [format "Clock tree: %d clock gates moved to earlier tree nets and %d padde
 # Balance the top's flops against the partition flops at the slow corner
 # The top's flops should be clocked L after the partition pins. The side that runs early gets one
 # more buffer at a time, at its root, until the offset is within the tolerance or changes sign.
-# With the banks hung on the register tree, its repair and the extracted wires brought the top's flops
-# 15 to 19 ps later than this balance read, and the balance aimed that much early. Fed from the centre
-# node, the banks no longer load the register tree, and the routed flops came within 4 ps of this
-# reading, so the balance aims at L itself.
+# The repairs after the tree and the extracted wires bring the top's flops later than this balance
+# reads: by 9 ps on the routed top of release 1.1 and by 14 ps on the first of release 1.2, where a pad
+# stage of 20 ps taken for an error of 13 ps left the flops 8 ps late and the microengine inputs to the
+# partitions 4 ps short. The balance therefore aims 10 ps early.
 set balance_tolerance 10.0
-set extraction_allowance 0.0
+set extraction_allowance 10.0
 set mean_latency [lindex [dict get $latency SS] 1]
 set pads 0
 while {1} {
@@ -409,8 +409,9 @@ while {1} {
 # the top's flops. The lead eases the banks' input hold and gives the bank read to the push stations
 # the time that the request register to the banks loses. The banks are the earliest sinks, so the lead
 # adds to the clock spread: routed, the pairs led by 44 to 60 ps for a target of 40, and the spread
-# over both levels was 94 ps, so the target is 25 ps.
-set bank_lead 25.0
+# over both levels was 94 ps. For a target of 25, the pad stages gave 31 to 34 ps and routing 40 to
+# 49 ps, with a spread of 86 ps, so the target is 15 ps.
+set bank_lead 15.0
 set bank_most_pads 6
 set bank_target [expr {[mean_slow_arrival $flop_sample] - $bank_lead}]
 proc pin_name {iterm} {

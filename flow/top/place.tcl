@@ -34,6 +34,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# Give the bank read nets their own repeaters
+# The clock tree builder skews registers for the paths that it finds short, and with the bank reads
+# still on the length repair's repeaters it spread the top's flops over 80 ps.
+source flow/top/bank_read_repeaters.tcl
+
 # Repair setup on the legal placement
 estimate_parasitics -placement
 repair_timing -setup

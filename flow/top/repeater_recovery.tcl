@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 
 # Choose the nets with few loads and slack to spare
 set candidates [dict create]
+set candidate_loads [dict create]
 set pin_group [dict create]
 dict for {net entries} $groups {
     set root [$block findNet $net]
@@ -69,6 +70,7 @@ dict for {net entries} $groups {
     # Leave the buffers next to a port, which sign-off asks for at every port
     if {[llength [$root getBTerms]] || [llength [lsearch -all -inline -not -glob $pins */*]]} continue
     dict set candidates $net [lmap entry $entries {lindex $entry 0}]
+    dict set candidate_loads $net $pins
     foreach pin $pins {
         dict set pin_group $pin $net
     }
@@ -79,16 +81,32 @@ dict for {net entries} $groups {
     }
 }
 
-# Try them all out, and keep the repeaters of the nets that would break a limit
-# The trial holds slews to the recovery limit, well under the cells' own, because the estimate prices
-# the wires on M6 and M5 and a routed net may run lower.
+# Try them all out, and keep the repeaters of the nets that would break a limit or miss setup
+# The trial holds slews to the recovery limit, well under the cells' own, because a routed net may run
+# longer than its estimate. A net whose loads would keep less than the kept slack holds its repeaters
+# too: without that, one request register's net fell to -323 ps, and repair then resized 12,000 cells at once.
 begin_trial
 remove_buffers [get_cells [concat {*}[dict values $candidates]]]
 set_max_transition $recovery_slew [current_design]
 estimate_parasitics -placement
 with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -violators -no_line_splits }
-end_trial -undo
 set breaking [dict create]
+set missing 0
+dict for {net pins} $candidate_loads {
+    foreach pin $pins {
+        set load [get_pins -quiet $pin]
+        if {[llength $load] != 1} {
+            error "repeater recovery: no single pin is named $pin"
+        }
+        set slack [get_property $load slack_max]
+        if {[string is double -strict $slack] && $slack < $recovery_kept_slack} {
+            dict set breaking $net 1
+            incr missing
+            break
+        }
+    }
+}
+end_trial -undo
 foreach line [split $limit_text "\n"] {
     set pin [string map {\\ {}} [lindex $line 0]]
     if {[dict exists $pin_group $pin]} {
@@ -107,4 +125,4 @@ if {[llength $removed]} {
     remove_buffers [get_cells $removed]
 }
 puts "Repeater recovery: [llength $removed] repeaters removed from [expr {[dict size $candidates] - [dict size $breaking]}]\
-    nets with more than $recovery_slack ps, [dict size $breaking] nets kept for their slew or load"
+    nets with more than $recovery_slack ps, [dict size $breaking] nets kept for their slew, load or setup ($missing for setup)"

@@ -21,8 +21,12 @@ set layout_dont_use [concat $layout_dont_use {CKINV*_ASAP7*}]
 # Wire estimates
 # Signal wires are priced on M6 and M5, the layers that the long buses take across the hub and over
 # the banks, in place of the platform's blend of the lower layers. The length repair spaces its
-# repeaters by that price, about 55 um on M6 against 30 um on the blend. Short nets gain little from
-# the lower price, because their wire delay is small either way.
+# repeaters by that price, about 55 um on M6 against 30 um on the blend. On the routed top of release
+# 1.1, this estimate read the endpoints with over 150 ps of extracted setup slack 4 ps better than
+# extraction at the median, but a bank read net without repeaters 252 ps better, so the bank read
+# nets take repeaters of their own at placement. Priced at what extraction gives nets of
+# 100 um and more (25.4 ohm and 0.238 fF a micron), the bulk of the paths read 30 ps worse than
+# extraction, and the top took 22,800 inserted cells and 8,200 um2.
 set signal_estimate_layers {M6 M5}
 
 # Repeater recovery after the clock tree
@@ -36,3 +40,7 @@ set recovery_loads 8
 # Without this limit, a net into a bank's write data pin reached 645 ps routed. At 150 ps, routed
 # slews reached 271 ps and setup missed by 113 ps before the ECO, which then added 8,273 buffers.
 set recovery_slew 120.0
+
+# A net keeps its repeaters where, without them, a load would keep less than 20 ps of setup slack, so
+# that setup repair, which aims at 10 ps, does not have to buffer it again.
+set recovery_kept_slack 20.0

@@ -34,7 +34,7 @@ $(TOP)/scan.odb: $(TOP)/stamps/scan
 	@grep '^Scan swap:' $(dir $@)logs/scan_swap.log
 
 $(TOP)/stamps/place: $(TOP)/scan.odb $(TOP_VIEWS) $(TOP_SCRIPTS) flow/top/place.tcl flow/top/regions.tcl \
-		flow/top/scan_stitch.tcl flow/top/pins.tcl flow/top/paths.tcl flow/top/scan_enable_tree.tcl \
+		flow/top/scan_stitch.tcl flow/top/pins.tcl flow/top/paths.tcl flow/top/scan_enable_tree.tcl flow/top/bank_read_repeaters.tcl \
 		constraints/tanana_xfr.sdc $(SETTINGS)
 	$(stamp)
 
