@@ -39,8 +39,12 @@ step checks make checks
 step flat-timing make flat-timing
 step clock-report make clock-report
 
-# The partition against its allocation, and the top's buffer census and power by class
+# The partition against its allocation and against the budgets measured on this top
 step allocation-check make allocation-check
+step budget-check make budget-check
+
+# How far the macros' derates may move, the top's buffer census and its power by class
+step macro-derate make macro-derate
 step power-report make power-report
 
 # Hand-off views of both levels, with their manifest
