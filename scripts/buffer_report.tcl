@@ -367,7 +367,7 @@ puts "Buffer report: [llength $trees] original nets hold inserted buffers"
 
 # Class each inserted buffer and inverter by what it serves
 # Clock cells go by the network that they are on, and hold and port buffers by the names that their
-# steps give. The cells that the other repairs name, and those of the scan enable's tree, are
+# steps give. The cells that the other repairs name, and those of the scan enable's tree and the bank reads, are
 # repeaters where a load below them lies long_net or more from the net's real driver, Manhattan, and
 # short-net repair otherwise. Any other name, or a cell that no real driver reaches, is other.
 set long_net 50.0
@@ -388,7 +388,8 @@ proc classify {inst} {
     if {[regexp {^(input|output)\d+$} $name] || [regexp {^scan_out_buffer_\d+$} $name]} {
         return port
     }
-    if {[regexp {^(rebuffer|max_length|load_slew|split|wire|remap)\d+$} $name] || [regexp {^scan_enable_(leaf|branch)_\d+$} $name]} {
+    if {[regexp {^(rebuffer|max_length|load_slew|split|wire|remap)\d+$} $name] || [regexp {^scan_enable_(leaf|branch)_\d+$} $name]
+            || [regexp {^bank_read_(near|far)\d+$} $name]} {
         return [expr {[dict get $reach $inst] >= $long_net ? "repeater" : "repair"}]
     }
     return other
