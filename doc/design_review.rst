@@ -9,8 +9,9 @@ floorplan that moved the banks to the ends of the spine, rows starting with FP f
 of what the first full pass had landed, rows P-1 to P-14 from a review of the top's changed
 power plan against the requirements and the plan alone, rows RR-1 to RR-5 from reading the
 hand-off of release 1.0 (views, integration notes, constraints and release record) as a chip
-integrator reads it, rows RR-6 to RR-8 from the same review of release 1.0's layouts, and row
-PC-1 from the power by class of the release 1.0 top. A serious finding breaks the
+integrator reads it, rows RR-6 to RR-8 from the same review of release 1.0's layouts, row
+PC-1 from the power by class of the release 1.0 top, and rows R11-1 to R11-3 from a review of
+release 1.1's timing against the kit's corners. A serious finding breaks the
 function, a target or a limit, and a moderate one breaks them only in a
 case that the plan had left open.
 
@@ -640,6 +641,57 @@ been run and passed, with the record named.
        of read latency), ``make equiv-top``, and power by class
        (runs/2026-12-21-release-1.1).
      - fixed
+
+   * - R11-1
+     - The banks and window macros have typical views only, and every level
+       timed them at SS with a late derate of 1.10, the least that sign-off
+       accepts. At the kit's ratio (1.41 for ``BUFx4_ASAP7_75t_R`` at SS,
+       with the cells' 5%: 1.481) the bank 0 read into partition 1's push
+       station missed by 60.9 ps on the release 1.1 top, over a bank read
+       net of 365 um without repeaters (352 ps of wire delay).
+     - serious
+     - Both levels' constraints time the typical-only macros at 1.481 late
+       at SS and 0.717 early at FF, in the layout as in sign-off. Each bank
+       read net takes two held repeaters at placement, the recovery keeps
+       the repeaters whose removal would miss setup, the banks lead by 15 ps
+       and the balance of the top's flops allows 10 ps for routing.
+     - Sign-off of both levels, flat timing and ``make macro-derate`` on the
+       release 1.2 layouts (runs/2026-12-22-release-1.2).
+     - STATE_R11_1
+   * - R11-2
+     - The partition's ``shift`` constraints gave every port the tester's
+       least delay of 0, but the spine ports are driven by the same top
+       registers in ``shift`` as in ``func``. Against the budgets measured
+       on the release 1.1 top, ``shift`` hold at FF missed by 4.8 ps on
+       five ``push_data`` inputs and by 0.4 ps on ``scan_in[1]``.
+     - moderate
+     - The spine ports' least delays and hold-side drivers are measured on
+       the top in ``shift`` as in ``func`` and written into the budgets'
+       ``shift`` section. The microengine and scan ports keep the tester's
+       budget.
+     - ``make budget-check`` on the release 1.2 layouts
+       (runs/2026-12-22-release-1.2).
+     - STATE_R11_2
+   * - R11-3
+     - The top's views read ``egress_data[99]`` at -4.5 ps at SS, where
+       sign-off passes it by +49.4 ps, and ``make check-views`` passed the
+       negative slack. The views' constraints moved each output delay by the
+       reference register's early arrival for its largest delay, while
+       sign-off's timer takes the late one: 51.5 ps of the gap, of which
+       about 37 ps are the derates on the shared clock path. A further 5.5 ps
+       came from another reference register and the clock port's driver.
+     - moderate
+     - The views' constraints move every port delay by the reference's
+       arrival on the delay's own side, choose the reference at each corner
+       alone, and lower the bounds without clock latency by the latency
+       that the views hold. ``make check-views`` lists each port's slack
+       beside sign-off's and fails on a negative slack, on a view more than
+       15 ps above sign-off and on a sign-off report that is missing or
+       older than the views' inputs.
+     - ``tests/test_check_views_signoff.py``, which fails on a view slowed by
+       300 ps, and ``make handoff`` on the release 1.2 layouts
+       (runs/2026-12-22-release-1.2).
+     - STATE_R11_3
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

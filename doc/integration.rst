@@ -527,21 +527,21 @@ Estimates
 ---------
 
 The eight bank macros (``fakeram_256x128``) and the sixteen window macros
-(``fakeregfile_128x64``) have a typical timing view only. Every corner times
-them from it with a 10% derate, so the paths that touch them are estimates.
-None of the port figures above passes through a macro. The macros' power is
-stated, 3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
+(``fakeregfile_128x64``) have a typical timing view only. Both levels time
+them as the kit's cells move from TT: at SS with a late derate of 1.481 (the
+1.41 of ``BUFx4_ASAP7_75t_R`` with the cells' 5%), at FF with an early derate
+of 0.717 (0.755 with the 5%), and at TT and on the other side of each corner
+with 1.10 and 0.90. The paths that touch them are still estimates. None of
+the port figures above passes through a macro. The macros' power is stated,
+3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
 characterized, so the power and drop figures are estimates.
 
-On the routed layouts, setup still closes with the banks' late derate up to
-1.20 at SS and the window macros' up to 2.25, and hold closes with early
-derates down to 0.08 for both at FF. The kit's cells are 1.41 times as slow at
-SS as at TT and 0.755 times as fast at FF (1.52 and 0.722 on the falling
-edge). If the real banks slow down as the cells do, the bank read into the
-push stations misses setup by up to 45.7 ps at 1.41, and by 60.9 ps with the
-cells' 5% derate added. Hold keeps at least 140.2 ps at those ratios. When
+On the routed layouts, setup closes with the banks' late derate up to 1.531
+at SS and the window macros' up to 2.261, and hold closes with early derates
+down to 0.007 for the banks and 0.117 for the window macros at FF. At the
+falling edge's ratio of 1.52 the bank read still passes with +2.7 ps. When
 slow and fast views of the banks are available, time the block with them
-before you accept it. The read from bank 0 into partition 1's push station
+before you accept it. The read from bank 5 into partition 0's push station
 will be the first path to fail.
 
 Hand-off views

@@ -693,50 +693,65 @@ repair names its buffers ``holdN``. Port buffering names its buffers
 ``scan_out`` ports ``scan_out_buffer_N``. The repairs of slew, load, length
 and setup name theirs ``rebufferN``, ``max_lengthN`` and ``load_slewN``, their
 inverters ``remapN``, and the scan enable's tree ``scan_enable_leaf_N`` and
-``scan_enable_branch_N``. Such a cell is a repeater when a load below it lies
+``scan_enable_branch_N``, and the bank reads' own ``bank_read_nearN`` and
+``bank_read_farN``. Such a cell is a repeater when a load below it lies
 50 um or more from the net's real driver (Manhattan), and timing repair of a
 short net otherwise. The real driver and loads are found by tracing through
 the inserted cells.
 
 .. list-table:: Inserted buffers and inverters of the top
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 22 13 13 13 13 13 13
 
    * - Class
      - Cells, 1.0
      - Area, 1.0 (um2)
      - Cells, 1.1
      - Area, 1.1 (um2)
+     - Cells, 1.2
+     - Area, 1.2 (um2)
    * - Clock tree
      - 431
      - 100.5
      - 501
      - 116.9
+     - 458
+     - 106.8
    * - Hold
      - 5,614
      - 467.6
      - 1,860
      - 152.0
+     - 1,582
+     - 128.1
    * - Repeaters on long nets
      - 14,674
      - 1,569.1
      - 5,894
      - 771.6
+     - 8,342
+     - 1,046.6
    * - Port buffers
      - 1,383
      - 114.4
      - 1,378
      - 120.0
+     - 1,381
+     - 117.3
    * - Timing repair on short nets
      - 5,095
      - 458.1
      - 2,903
      - 305.9
+     - 2,783
+     - 277.2
    * - Total
      - 27,197
      - 2,709.9
      - 12,536
      - 1,466.4
+     - 14,546
+     - 1,676.0
 
 Each class was reduced at its cause.
 
@@ -819,6 +834,57 @@ net loses at most 65.5 ps without repeaters, less than the 100 ps of slack
 that the recovery asks for. The banks' write data pins allow 227 ps of slew,
 which sets where the repeaters stay.
 
+The M6 and M5 price is too low for the longest nets. Extraction of the
+release 1.1 top gave its nets of 100 um and more 25.4 ohm and 0.238 fF for
+each micron of their estimated length at the median, with vias, detours of
+1.11 times the estimate and coupling, against 15.6 ohm and 0.174 fF on M6 and
+M5. The table gives how far each price read the endpoints' setup slack from
+extraction's on that layout, at the median.
+
+.. list-table:: Estimated less extracted setup slack at SS, release 1.1 top
+   :header-rows: 1
+
+   * - Price (ohm/um, fF/um)
+     - Under 50 ps extracted
+     - 50 to 150 ps
+     - Over 150 ps
+   * - M6 and M5 (15.6, 0.174)
+     - +184.5 ps
+     - +92.3 ps
+     - \-4.4 ps
+   * - 25.4, 0.200
+     - +56.4 ps
+     - \-0.6 ps
+     - \-19.0 ps
+   * - 25.4, 0.238
+     - +13.2 ps
+     - \-36.1 ps
+     - \-30.3 ps
+
+The critical endpoints there were the bank reads, whose nets had lost their
+repeaters to the recovery. At the full extracted price, repair gave the top
+22,800 inserted cells and 8,200 um2 after the clock tree. Priced at 0.200 fF
+from the clock tree on, after a placement priced on M6 and M5, the change of
+price left one path at -322 ps, and repair resized 19,000 cells at once, for
+7,430 um2. The estimate
+therefore keeps the M6 and M5 price, and the bank read nets, the one group
+that it misjudges by far, get repeaters of their own.
+
+* Bank read repeaters. At placement, after the length repair, each bank read
+  net loses the repeaters that it gave and takes two ``BUFx6f``: one
+  10 um short of the near group of loads, which drives that group and the
+  second, and one 20 um short of the far group. Both are held against later
+  repairs, since setup repair, left to buffer these nets, added 1,630
+  repeaters and left the reads 40 ps slower than the two. At the extracted
+  price, two ``BUFx6f`` give the worst bank read 20 ps less slack than an
+  ideal single ``BUFx16f`` and keep the loads' slew at 270 ps, under the
+  320 ps limit that the single one breaks. Placed after the clock tree
+  instead, they came too late for the tree builder, which skewed the top's
+  flops over 80 ps for the bank reads that it still found short.
+* Recovery. A net keeps its repeaters too where, with them removed, one of its
+  loads would keep less than 20 ps of setup slack, so that setup repair, which
+  aims at 10 ps, need not buffer it again.
+
 Giving the long nets M5 to M7 in routing was tried. Global routing found no
 overflow, but detailed routing left 286,039 violations, most on M6 in the hub,
 which is the only horizontal layer among the three there. With M4 to M7 it
@@ -884,8 +950,8 @@ access it, 23% of them on the sign-off workload, and ``scan_en`` opens every
 gate in shift. The gate stands beside the bank's clock pin, sized
 ``ICGx3`` for the pin's 25 fF.
 
-The banks' clock pins lead the mean of the top's flops by 25 ps, and a bank
-may lead by 15 to 45 ps. The lead eases the banks' 50 ps input hold and gives
+The banks' clock pins lead the mean of the top's flops by 15 ps, and a bank
+may lead by 5 to 35 ps. The lead eases the banks' 50 ps input hold and gives
 the bank read path to the push station that much more time, at the cost of
 the request register to bank path. The banks are the earliest sinks, so the
 lead adds to the spread over both levels. Each bank pair is fed from the
@@ -896,9 +962,13 @@ below the root is built anew for each placement, so once it stands, pad
 stages go in ahead of each pair buffer until the pair lies within half a
 stage of its target. In release 1.0 the pairs were hung on nearby nets of the
 register tree, and their leads ran from 4 to 58 ps. The balance of the top's
-flops against the partitions aims at L itself, since the banks no longer load
-the register tree. The routed layouts of release 1.1 give leads of 28.9 to
-39.4 ps and a spread of 61.2 ps at SS (runs/2026-12-21-release-1.1).
+flops against the partitions aims at L itself. After it, the repairs bring
+the top's flops 13 to 14 ps earlier and the extracted wires 7 to 10 ps later
+again. With a target of 25 ps, the pad stages gave leads of 31 to 34 ps and
+routing 40 to 49 ps, with a spread of 86 ps at SS, so release 1.2 aims at
+15 ps and its window moves with the target. The routed layouts of release
+1.1 gave leads of 28.9 to 39.4 ps and a spread of 61.8 ps at SS, and those of
+release 1.2 give 14.1 to 21.8 ps and 52.0 ps (runs/2026-12-22-release-1.2).
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
 register block. ``hresetn`` reaches the register block through its reset
 synchronizer, and the few AHB-Lite port registers also take it directly as a
@@ -1126,6 +1196,17 @@ boundary path between the two levels now fixes what each level may take.
      - 4.0 ns
      - 0 ns
 
+In ``shift`` the microengine and scan ports keep the tester's 4.0 ns and
+0 ns. The spine ports keep 4.0 ns as their largest delay, but the same top
+registers drive them as in ``func``, so their least delays and hold-side
+drivers are measured on the top in ``shift`` as in ``func``. On the release
+1.1 top all 321 spine ports measured their ``func`` least delays to 0.1 ps,
+since no logic on these paths depends on ``scan_en``. ``push_tag`` and
+``pull_tag`` have no such least time: no cell of the partition reads
+``push_tag``, and no cell of the top reads ``pull_tag``, so both keep 0 ps.
+``make budgets-shift`` writes the ``shift`` section at the end of the
+budgets file and its entries in the sign-off port list.
+
 The min budgets of 0 ps let data change at the mean clock edge. Hold across
 the boundary is checked in the flat timing of both levels at the fast corner,
 and the measured budgets set the min figures too.
@@ -1300,49 +1381,50 @@ its largest delay and the late one for its least, as the timer takes them.
 Macro timing margin
 ~~~~~~~~~~~~~~~~~~~
 
-The banks and window macros have a typical view only (0.7 V, 25 C). They are
-timed at SS with a late derate of 1.10 and at FF with an early derate of 0.90,
-the least that sign-off accepts. The kit's ``BUFx4_ASAP7_75t_R`` is 1.41
-times as slow at SS as at TT and 0.755 times as fast at FF on its rising edge
-at the smallest table entry (1.52 and 0.722 falling), so a macro that moved
-as the cells do would need about 1.48 late with the cells' 5% added. With no
-layout change, the limits are these:
+The banks and window macros have a typical view only (0.7 V, 25 C). Both
+levels time them as the kit's cells move from TT to each corner. The figures
+come from ``BUFx4_ASAP7_75t_R`` in
+``asap7sc7p5t_INVBUF_RVT_{SS,TT,FF}_nldm_220122.lib.gz``, rising output, at
+the first entry of ``cell_rise`` (5 ps input slew, 2.88 fF load).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Largest late derate, setup closed at SS
-     - Slack at 1.41
-     - Smallest early derate, hold closed at FF
-     - Slack at 0.755
-   * - Partition, window macros
-     - 2.25
-     - +183.8 ps
-     - 0.08
-     - +148.5 ps
-   * - Top, banks
-     - 1.20
-     - \-45.7 ps
-     - 0.08
-     - +148.6 ps
-   * - Flat, both kinds
-     - 1.20
-     - \-45.7 ps
-     - 0.08
-     - +148.5 ps
+   * - Corner
+     - ``cell_rise`` (ps)
+     - Ratio to TT
+     - Macro derate
+     - Side that binds
+   * - SS
+     - 33.51
+     - 1.41
+     - late 1.41 x 1.05 = 1.481, early 0.90
+     - setup
+   * - TT
+     - 23.76
+     - 1
+     - late 1.10, early 0.90
+     - none
+   * - FF
+     - 17.94
+     - 0.755
+     - early 0.755 x 0.95 = 0.717, late 1.10
+     - hold
 
-Setup is bound by the bank read into a push station. In release 1.1 the first
-to fail is bank 0 into partition 1's station (``push_data[25]``), and at 1.41
-it misses by 45.7 ps, where release 1.0 missed by 34.3 ps on bank 7 into
-partition 0's station. The banks now lead the top's flops by 25 ps where they
-aimed at 40 ps, which gives the read 15 ps less. Timing the top's repair with the banks
-at 1.48 while sign-off keeps 1.10 would give these reads the margin, at the
-cost of part of their request paths' slack, which is +151.2 ps at SS. Hold
-keeps over 140 ps at the kit's ratios. Shift cannot bind setup with its
-10 ns period. Until the banks have slow and fast views, the bank read is the
-design's largest timing risk. These limits come from ``make macro-derate`` on
-the release 1.1 layouts (runs/2026-12-21-release-1.1).
+The 5% is the derate that every cell and wire takes on top of its own
+corner's Liberty. The side of each corner that does not bind, and TT, keep
+twice the cells' derate, the least that sign-off accepts for a typical-only
+view. The constraints take the corner from the cell libraries that a session
+has read. The layout's sessions hold SS and FF together, and take 1.481 late
+and 0.717 early at both, since each figure binds only on its own corner's
+side. Over the whole tables the falling edge and the larger entries give
+ratios from 1.26 to 1.59 at SS and from 0.68 to 0.78 at FF, so the rising
+ratio at the smallest entry is an estimate like the views themselves.
+
+``make macro-derate`` starts from these derates and steps the macros' derate
+until setup or hold opens, at each level and in flat timing. It fails where a
+level closes only short of 1.481 late or 0.717 early. The limits of release
+1.2 are in its record and in the README's targets.
 
 Protocol models
 ---------------

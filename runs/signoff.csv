@@ -16,16 +16,16 @@ tanana_xfr,timed_endpoints,43857
 tanana_xfr,wire_length_um,886484
 xfr_partition,bench_packet_interval_cycles,8
 xfr_partition,bench_read_latency_cycles,13
-xfr_partition,cell_area_um2,3576.36
+xfr_partition,cell_area_um2,3598.53
 xfr_partition,core_area_um2,7346.13
 xfr_partition,die_area_um2,7568.97
 xfr_partition,excepted_endpoints,2
 xfr_partition,exceptions,3
-xfr_partition,hold_slack_ns,0.008286
+xfr_partition,hold_slack_ns,0.010243
 xfr_partition,max_delays_ns,2.0206
 xfr_partition,period_ns,0.84
-xfr_partition,power_mw,41.5016
-xfr_partition,setup_slack_ns,0.032573
-xfr_partition,synth_cells,19650
+xfr_partition,power_mw,41.658
+xfr_partition,setup_slack_ns,0.027785
+xfr_partition,synth_cells,19678
 xfr_partition,timed_endpoints,21830
-xfr_partition,wire_length_um,165953
+xfr_partition,wire_length_um,178303

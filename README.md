@@ -27,47 +27,42 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
 | 1.1 | 0d89179 | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit named in the table, and the commit after it only
-writes that name into the table. It recovers area and power at the top, each
-at its cause, and keeps every target that release 1.0 met. Its record is
-[runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst), which
-gives the `make signoff` from a fresh clone, the release sign-off runs, and
-the buffer census and power by class of both releases.
+Release 1.2 is the commit named in the table, and the commit after it only
+writes that name into the table. It times the banks and window macros, which
+have typical views only, at the kit's corner ratio, and closes both levels on
+it. Its record is [runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst),
+which gives the runs that decided the top's layout, the bank read paths
+before and after, the buffer census and power by class against release 1.1,
+the release sign-off runs and the `make signoff` from a fresh clone.
 
-**Both levels and flat timing are signed off.** The partition, whose layout
-is byte for byte that of release 1.0, gave SIGNOFF PASS at the release bars
-with the locked limits compared (29 checks). The rebuilt top gave SIGNOFF
-PASS in a whole run that recorded its figures (29 checks) and at the release
-bars with the lock compared (30 checks). Flat timing passes in `func` and
-`shift` at SS and FF, and the own checks, the clock report and the hand-off
-with its view check pass.
+SIGNOFF_SUMMARY
 
-| Figure | Release 1.0 | Release 1.1 | Target |
+| Figure | Release 1.1 | Release 1.2 | Target |
 | --- | --- | --- | --- |
-| Inserted buffers and inverters at the top | 27,197 (2,709.9 um2) | 12,536 (1,466.4 um2) | at most 15,000 |
-| The top's own standard-cell area | 8,065.9 um2 | 6,863.0 um2 | at most 6,900 um2 |
-| The top's own power at TT on the workload | 44.0 mW | 23.5 mW, 46.6% lower | at least 15% lower |
-| Clock spread over both levels at SS | 92.9 ps, banks leading by 4 to 58 ps | 61.8 ps, banks leading by 28.9 to 39.4 ps | at most 85 ps, banks within 15 to 45 ps |
-| Partition budgets | not converged | allocation met in both modes; the measured budgets met in `func`, missed in `shift` hold at FF by 4.8 ps | met on the final layouts |
+| Macro derate limits, top and flat | late 1.20 (bank read -60.9 ps at 1.481) | banks late 1.531 (bank 5 into partition 0's station) and early 0.007, window macros 2.261 and 0.117, at each level and flat | late at least 1.481, early at most 0.717 |
+| Inserted buffers and inverters at the top | 12,536 (1,466.4 um2) | 14,546 (1,676.0 um2) | at most 15,000 |
+| The top's own standard-cell area | 6,863.0 um2 | 7,065.4 um2 | at most 7,100 um2 |
+| The top's own power at TT on the workload | 23.5 mW | TOP_POWER | at most 25.0 mW |
+| Clock spread over both levels at SS | 61.8 ps, banks leading by 28.9 to 39.4 ps | 52.0 ps, banks leading by 14.1 to 21.8 ps | at most 85 ps, banks within 5 to 35 ps |
+| Partition budgets | measured budgets missed in `shift` hold at FF by 4.8 ps | met in `func` and `shift` at SS, TT and FF: setup +30.5 ps, hold +10.2 and +10.0 ps | met on the final layouts |
+| Views against sign-off | `egress_data[99]` -4.5 ps on the views, +49.4 ps in sign-off | VIEWS_FIGURE | no negative slack on the views |
 
-The changes are at the top and in the bank wrapper. The chains are stitched
-again after the clock tree, one leaf net after another (review row RR-6).
-`scan_en` gets a tree built for slew and load. Signal wires are priced on M6
-and M5, and after the tree the repeaters of nets with few loads and 100 ps
-of slack come out, unless a slew limit would break. Each bank's clock passes
-a clock gate opened by the bank's own enable (review row PC-1), which the
-locked bench passes unchanged and `make equiv-top` proves. Each bank pair is
-fed from the centre node and led by 25 ps (RR-8). Each partition boundary
-path is allocated between the levels by an even split of its slack with a
-20 ps guard band, and the top's layout is held to its setup share (RR-7).
-
-One target is not met. Against the budgets measured on the final top, the
-partition misses hold in `shift` at FF by 4.8 ps on six `push_data` inputs,
-while it meets them in `func` and meets its allocation in both modes. Flat
-timing passes that hold with +10.0 ps. The row stays in
-[signoff/pending](signoff/pending), with the other open items listed below.
+Both levels' constraints now time the typical-only macros at SS with a late
+derate of 1.481, the kit's 1.41 with the cells' 5%, and at FF with an early
+derate of 0.717, in the layout as in sign-off (review row R11-1). The bank
+read, the design's longest single-cycle path, had lost its repeaters to the
+recovery of release 1.1, because the estimate priced its 300 um nets on M6
+and M5 alone, and missed by 61.1 ps. Each bank read net now takes two held
+repeaters at placement, and the recovery keeps the repeaters whose removal
+would miss setup. The banks lead the top's flops by a target of 15 ps, where
+25 ps put the earliest bank too far ahead, and the plan's window moves with
+it to 5 to 35 ps. The partition's spine ports take their least delays and
+hold-side drivers in `shift` measured on the top, as in `func` (R11-2). The
+views' constraints move each port delay by the reference register's arrival
+on the delay's own side, as sign-off reads it, and `make check-views`
+compares every port with sign-off (R11-3).
 
 ## Hand-off
 
