@@ -652,12 +652,13 @@ been run and passed, with the record named.
      - serious
      - Both levels' constraints time the typical-only macros at 1.481 late
        at SS and 0.717 early at FF, in the layout as in sign-off. Each bank
-       read net takes two held repeaters at placement, the recovery keeps
-       the repeaters whose removal would miss setup, the banks lead by 15 ps
-       and the balance of the top's flops allows 10 ps for routing.
+       read net takes two held repeaters at placement. The recovery keeps
+       the repeaters whose removal would miss setup, and the banks lead by
+       15 ps.
      - Sign-off of both levels, flat timing and ``make macro-derate`` on the
-       release 1.2 layouts (runs/2026-12-22-release-1.2).
-     - STATE_R11_1
+       layouts of the development build (runs/2026-12-22-release-1.2).
+     - open (setup closes at both levels and flat; the top's sign-off fails
+       the slew limit on 48 far bank read repeater inputs)
    * - R11-2
      - The partition's ``shift`` constraints gave every port the tester's
        least delay of 0, but the spine ports are driven by the same top
@@ -669,9 +670,9 @@ been run and passed, with the record named.
        the top in ``shift`` as in ``func`` and written into the budgets'
        ``shift`` section. The microengine and scan ports keep the tester's
        budget.
-     - ``make budget-check`` on the release 1.2 layouts
+     - ``make budget-check`` on the layouts of the development build
        (runs/2026-12-22-release-1.2).
-     - STATE_R11_2
+     - fixed
    * - R11-3
      - The top's views read ``egress_data[99]`` at -4.5 ps at SS, where
        sign-off passes it by +49.4 ps, and ``make check-views`` passed the
@@ -689,9 +690,9 @@ been run and passed, with the record named.
        15 ps above sign-off and on a sign-off report that is missing or
        older than the views' inputs.
      - ``tests/test_check_views_signoff.py``, which fails on a view slowed by
-       300 ps, and ``make handoff`` on the release 1.2 layouts
-       (runs/2026-12-22-release-1.2).
-     - STATE_R11_3
+       300 ps, and the view check on the release 1.1 layouts with the new
+       constraints (runs/2026-12-22-release-1.2).
+     - fixed (not run on the new layouts)
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

@@ -541,7 +541,11 @@ at SS and the window macros' up to 2.261, and hold closes with early derates
 down to 0.007 for the banks and 0.117 for the window macros at FF. At the
 falling edge's ratio of 1.52 the bank read still passes with +2.7 ps. When
 slow and fast views of the banks are available, time the block with them
-before you accept it. The read from bank 5 into partition 0's push station
+before you accept it. The constraints in this checkout, for the next release,
+time the macros at SS with a late derate of 1.481 and at FF with an early
+derate of 0.717, the kit's ratios with the cells' 5%, and the layouts that
+they build close the bank read at both levels, but the next release is not
+out yet. The read from bank 5 into partition 0's push station
 will be the first path to fail.
 
 Hand-off views

@@ -708,8 +708,8 @@ the inserted cells.
      - Area, 1.0 (um2)
      - Cells, 1.1
      - Area, 1.1 (um2)
-     - Cells, 1.2
-     - Area, 1.2 (um2)
+     - Cells, current flow
+     - Area, current flow (um2)
    * - Clock tree
      - 431
      - 100.5
@@ -871,16 +871,26 @@ therefore keeps the M6 and M5 price, and the bank read nets, the one group
 that it misjudges by far, get repeaters of their own.
 
 * Bank read repeaters. At placement, after the length repair, each bank read
-  net loses the repeaters that it gave and takes two ``BUFx6f``: one
-  10 um short of the near group of loads, which drives that group and the
-  second, and one 20 um short of the far group. Both are held against later
-  repairs, since setup repair, left to buffer these nets, added 1,630
-  repeaters and left the reads 40 ps slower than the two. At the extracted
-  price, two ``BUFx6f`` give the worst bank read 20 ps less slack than an
-  ideal single ``BUFx16f`` and keep the loads' slew at 270 ps, under the
-  320 ps limit that the single one breaks. Placed after the clock tree
-  instead, they came too late for the tree builder, which skewed the top's
-  flops over 80 ps for the bank reads that it still found short.
+  net loses the repeaters that it gave and takes two ``BUFx6f``: one 10 um
+  short of the near group of loads, which drives that group and the second,
+  and one 20 um short of the far group. Both are held against later repairs,
+  since setup repair, left to buffer these nets, added 1,630 repeaters and
+  left the reads 40 ps slower. Placed after the clock tree instead, they came
+  too late for the tree builder, which skewed the top's flops over 80 ps for
+  the bank reads that it still found short.
+* The far repeater's input. The wire between the two repeaters runs 110 to
+  170 um across the hub. Extracted, its edge at the far repeater reaches
+  387 ps at SS in sign-off on 48 nets, over the cells' 320 ps limit, where the
+  estimate priced it at 270 ps, and this fails the top's sign-off. The ECO
+  routing the 229 worst of these wires again at twice and at three times the
+  width left 23 of them over the limit on the extracted wires both times. A
+  repeater inserted midway by the ECO, where the hub was full, was legalized
+  24 um away and routed over twice its distance, and slowed those reads by up
+  to 35 ps. Wires of twice the width in the main routing found no overflow
+  globally, but detailed routing had not ended after 13 minutes. A third
+  repeater on every net at placement cured the slew, but the top's flops
+  then spread over 98 ps, flat timing missed by 24.1 ps and the top took
+  18,624 inserted cells. A cure within the targets is still open.
 * Recovery. A net keeps its repeaters too where, with them removed, one of its
   loads would keep less than 20 ps of setup slack, so that setup repair, which
   aims at 10 ps, need not buffer it again.
@@ -965,10 +975,11 @@ register tree, and their leads ran from 4 to 58 ps. The balance of the top's
 flops against the partitions aims at L itself. After it, the repairs bring
 the top's flops 13 to 14 ps earlier and the extracted wires 7 to 10 ps later
 again. With a target of 25 ps, the pad stages gave leads of 31 to 34 ps and
-routing 40 to 49 ps, with a spread of 86 ps at SS, so release 1.2 aims at
-15 ps and its window moves with the target. The routed layouts of release
-1.1 gave leads of 28.9 to 39.4 ps and a spread of 61.8 ps at SS, and those of
-release 1.2 give 14.1 to 21.8 ps and 52.0 ps (runs/2026-12-22-release-1.2).
+routing 40 to 49 ps, with a spread of 86 ps at SS, so the flow now aims at
+15 ps and the window moves with the target. The routed layouts of release
+1.1 gave leads of 28.9 to 39.4 ps and a spread of 61.8 ps at SS, and those
+that the current flow builds give 14.1 to 21.8 ps and 52.0 ps
+(runs/2026-12-22-release-1.2).
 ``hclk`` enters on the east edge beside the AHB-Lite ports and feeds only the
 register block. ``hresetn`` reaches the register block through its reset
 synchronizer, and the few AHB-Lite port registers also take it directly as a
@@ -1423,8 +1434,8 @@ ratio at the smallest entry is an estimate like the views themselves.
 
 ``make macro-derate`` starts from these derates and steps the macros' derate
 until setup or hold opens, at each level and in flat timing. It fails where a
-level closes only short of 1.481 late or 0.717 early. The limits of release
-1.2 are in its record and in the README's targets.
+level closes only short of 1.481 late or 0.717 early. The limits on the
+layouts that the current flow builds are in runs/2026-12-22-release-1.2.
 
 Protocol models
 ---------------

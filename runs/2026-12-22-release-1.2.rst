@@ -1,12 +1,15 @@
 Release 1.2 run
 ===============
 
-Release 1.2 times the typical-only macros at the kit's corner ratio and
-closes both levels on it. This record gives the runs that decided the top's
-layout, the bank read paths before and after, the buffer census and power by
-class against release 1.1, the partition's budgets in both modes, the views
-against sign-off, and the release runs. The release 1.1 figures come from its
-layouts (commit 0d89179) timed with the new constraints where a row says so.
+The work towards release 1.2 times the typical-only macros at the kit's
+corner ratio and closes timing at both levels and flat on it, but the top's
+sign-off fails its slew limit on 48 bank read nets, so it has not been
+released. This record gives the runs that decided the top's layout, the bank
+read paths before and after, the buffer census against release 1.1, the
+partition's budgets in both modes, the views against sign-off, the sign-off
+runs that were made, and what was not run. The release 1.1 figures come from
+its layouts (commit 0d89179) timed with the new constraints where a row says
+so.
 
 Constraints
 -----------
@@ -50,9 +53,9 @@ Runs that decided the layout
 ----------------------------
 
 Each run below rebuilt the top from the stage that changed, on the partition
-built with the new constraints, and was judged after the clock tree. The
-area is that of the top's own standard cells, and the cells are the inserted
-buffers and inverters.
+built with the new constraints, and was judged after the clock tree, and the
+last ones after routing. The area is that of the top's own standard cells,
+and the cells are the inserted buffers and inverters.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +68,8 @@ buffers and inverters.
    * - Estimate priced at extraction's 25.4 ohm and 0.238 fF a micron
      - 8,217
      - 22,835
-     - Routed setup +10.7 ps and the estimate within 4 ps of it, but 7,857
-       cells on the bank reads and 15,000 cells upsized. Over both limits.
+     - Routed setup +10.7 ps, within 4 ps of the estimate, but 7,857 cells
+       on the bank reads and 15,000 cells upsized. Over both limits.
    * - The same price from the clock tree on, M6 and M5 at placement
      - 7,842
      - 18,213
@@ -90,21 +93,55 @@ buffers and inverters.
    * - Two held repeaters at placement, banks led by 15 ps
      - 7,065
      - 14,546
-     - Routed and after the ECO: setup +11.2 ps, hold +10.1 ps, spread
-       51.6 ps. This is release 1.2.
+     - Routed setup +11.2 ps, hold +10.1 ps, spread 51.6 ps. Sign-off of
+       the top failed its slew limit on 48 far repeater inputs at SS, up to
+       387 ps against 320 ps.
+   * - A third repeater midway on every bank read net, at placement
+     - 7,502
+     - 18,624
+     - No slew over the limit, and setup +1.2 ps at the top, but the top's
+       flops spread over 98 ps at SS, 4,629 hold buffers, and flat timing
+       missed setup by 24.1 ps on microengine and egress inputs.
+   * - Two held repeaters, and a third inserted by the ECO on the 229 nets
+       whose far edge passed 280 ps
+     - 7,099
+     - about 14,800
+     - The new repeaters were legalized up to 24 um away and routed over
+       twice their distance in the full hub: setup -23.1 ps.
+   * - Two held repeaters, and the near repeater's wire at twice the width in
+       routing
+     -
+     -
+     - Global routing without overflow, but detailed routing had not ended
+       after 13 minutes. Stopped.
+   * - Two held repeaters, and the ECO routing the 229 wires again at twice
+       the width
+     - 7,065
+     -
+     - Setup +12.0 ps, hold +10.1 ps, spread 51.4 ps, no routing violation,
+       but 23 far edges still over 320 ps on the flow's extraction.
+   * - The same at three times the width
+     - 7,065
+     - 14,546
+     - Setup +12.2 ps, hold +10.1 ps, spread 51.3 ps, no routing violation,
+       and again 23 far edges over 320 ps (worst 390 ps): the widened wires'
+       extracted edges barely moved.
+
+The layouts that the committed flow builds are those of the sixth row, two
+held repeaters at placement with the banks led by 15 ps.
 
 The trials behind the repeaters' choice timed every bank read on one clock
-tree database with the extracted price: one ``BUFx16f`` a net gave the worst
+tree database at the extracted price: one ``BUFx16f`` a net gave the worst
 read -17.1 ps and a load slew of 352 ps, over the 320 ps limit, and two
-``BUFx6f`` gave -20.4 ps and 270 ps. Routed, the two give +11.2 ps.
+``BUFx6f`` gave -20.4 ps and 270 ps. That estimate still read the far
+repeater's input 30% faster than extraction.
 
-Two mistakes were found on the way. The runs before the last took the
+Two mistakes were found on the way. The runs up to the fifth row took the
 partition's insertion delay L from the release 1.1 build, since the top's
 clock tree stage reads it from ``build/partition``, so their balance aimed at
 173.3 ps where the new partition gives 162.5 ps. And an allowance of 10 ps
-for routing, set from one of them, aimed the last but one 10 ps early; with
-the right L the routed flops came within 3 ps of the balance, and the
-allowance is 0 again.
+for routing, set from one of them, aimed one run 10 ps early. With the right
+L the routed flops came within 3 ps of the balance, and the allowance is 0.
 
 Buffer census and power by class
 --------------------------------
@@ -155,8 +192,11 @@ them the held repeaters (298.6 um2). The request registers to the bank pins
 took 3,046 (2,938), and the writers of those registers 2,909 (2,842). The
 top's own standard cells cover 7,065.4 um2 (6,863.0).
 
-POWER_TABLE
-
+Sign-off's power check alone (``--only power,electrical,slack,clocks``) on
+the development build gives 238.3 mW at TT on the workload, and
+``make power-report`` shares 23.7 mW of it to the top's own cells (release
+1.1: 23.5 mW). The same run gives the top's setup slack as +19.1 ps at SS
+and its hold slack as +9.4 ps at FF, and fails electrical as below.
 Partition budgets
 -----------------
 
@@ -185,19 +225,103 @@ On the release 1.1 layouts the new measurement took ``push_data[104]`` in
 Views against sign-off
 ----------------------
 
-VIEWS_SECTION
+The views were traced and corrected on the release 1.1 layouts, timed with
+the new constraints, against a sign-off run of the same layouts with
+``--only slack``. On the top, ``egress_data[99]`` read -4.5 ps on the views
+and +49.4 ps in sign-off at SS. Term by term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Views (release 1.1)
+     - Sign-off
+     - Share of the gap
+   * - Reference arrival that moves the output delay
+     - early, 345.1 ps at ``u_ingress.head_bank_q[7]``
+     - late, 402.1 ps at its own reference register
+     - +51.5 ps, of which about 37 ps are the 5% derates on 371 ps
+   * - Another reference register, and sign-off's driver on ``clk``
+     -
+     -
+     - +5.5 ps
+   * - Arrival at the port
+     - 744.6 ps (the arc, derated)
+     - 747.7 ps
+     - \-3.1 ps
+   * - Reconvergence credit
+     - none
+     - none, both sides late
+     - 0
+
+The views' constraints now move each delay by the reference's arrival on the
+delay's own side, choose the reference at each corner alone, and lower the
+bounds without clock latency by the latency that the views hold. The top's
+``rst_n`` had read 131.6 ps above sign-off and the partition's
+``me_cmd_ready`` 161 ps for that reason. On those layouts the corrected
+views read ``egress_data[99]`` at +47.4 ps, every port of both levels at a
+positive slack, and at most 14.8 ps above sign-off (on hold, ``scan_out[9]``
+in ``shift``). A copy of the view with that output slowed by 60 ps fails
+``make check-views``, as does the test ``test_negative_slack_fails`` on a
+view slowed by 300 ps.
+
+``make handoff`` and ``make check-views`` were not run on the new layouts,
+since the check compares each port with a sign-off report of the same
+layouts, and the top's sign-off was not run to its end.
 
 Release runs
 ------------
 
-RELEASE_RUNS
+Sign-off of the partition, built on the new constraints and budgets::
+
+  signoff run signoff/xfr_partition.toml --record
+  SIGNOFF PASS xfr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff run signoff/xfr_partition.toml --release
+  SIGNOFF PASS xfr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its setup slack is +27.8 ps at SS and its hold slack +10.2 ps at FF, and it
+draws 41.66 mW. The ``--record`` run wrote its figures into
+``runs/signoff.csv``.
+
+Sign-off of the top with ``--record`` on the layouts of the sixth row was
+stopped after 58 minutes, once every check but drc, goals and record had
+reported. All passed, slack among them, but one::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 48 pins over; worst bank_read_far23257/A 0.3868 ns (at most 0.32)
+        fail slew/func/TT: 21 pins over; worst bank_read_far23257/A 0.3651 ns (at most 0.32)
+        fail slew/func/FF: 14 pins over; worst bank_read_far23257/A 0.3555 ns (at most 0.32)
+
+The same in ``shift``. Every pin over the limit is the input of a far bank
+read repeater.
+
+Flat timing of both levels on those layouts passes in both modes::
+
+  func SS  Setup: worst slack 8.9 ps     func FF  Hold: worst slack 10.1 ps
+  shift SS Setup: worst slack 4746.8 ps  shift FF Hold: worst slack 10.1 ps
+
+``make clock-report`` gives a spread over both levels of 52.0 ps at SS,
+52.4 ps at TT and 52.9 ps at FF, and a latest arrival of 388.6 ps at SS.
+``make macro-derate`` passes: the banks close setup up to a late derate of
+1.531 (bank 5 into partition 0's station, +26.6 ps at 1.41 and +2.7 ps at the
+falling edge's 1.52), and hold down to 0.007; the window macros close up to
+2.261 and down to 0.117, at each level and flat. ``make budget-check``
+passes, as above.
 
 Drop at each partition's full rate
 ----------------------------------
 
-FULL_RATE
+Not measured again: ``make checks`` reads the top's power from its sign-off
+report, and the top's sign-off did not reach its end.
 
 Not run or not met
 ------------------
 
-NOT_RUN
+- The top's sign-off failed its slew limit, and ``--release`` was not run at
+  the top.
+- ``make checks``, ``make handoff``, the drop at each
+  partition's full rate and a ``make signoff`` from a fresh clone were not
+  run on the new layouts.
+- The views were corrected and checked on the release 1.1 layouts only.
+- The trials that chose the repeaters timed estimates on one database; only
+  the runs in the table were routed.

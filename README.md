@@ -27,29 +27,43 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
 | 1.1 | 0d89179 | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
 
-## Release 1.2
+## Work towards release 1.2 (not released)
 
-Release 1.2 is the commit named in the table, and the commit after it only
-writes that name into the table. It times the banks and window macros, which
-have typical views only, at the kit's corner ratio, and closes both levels on
-it. Its record is [runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst),
-which gives the runs that decided the top's layout, the bank read paths
-before and after, the buffer census and power by class against release 1.1,
-the release sign-off runs and the `make signoff` from a fresh clone.
+Release 1.1 stays the current release: its commit, figures and sign-off are
+in the table above and under Targets. The work towards release 1.2 times the
+banks and window macros, which have typical views only, at the kit's corner
+ratio. It has not been released, because the top's sign-off fails one
+check. Its record is
+[runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst), and the
+figures below come from the layouts that the committed flow builds, made in
+the development build at commit 35ced91.
 
-SIGNOFF_SUMMARY
+**The top's sign-off fails its slew limit.** Each bank read net now carries
+two held repeaters, one before each group of its loads. The wire between
+them runs 110 to 170 um across the hub, and on 48 nets its edge at the far
+repeater reaches 387 ps at SS against the cells' 320 ps limit (21 pins at TT,
+14 at FF). Every other check of the top that ran passed, slack included,
+but the run was stopped before drc, goals and record. The partition gave
+SIGNOFF PASS with its figures recorded (28 checks) and at the release bars
+with the lock compared (29 checks). Flat timing passes in `func` and
+`shift`. The fixes tried for the slew and why each failed are in the record:
+wider wires left 23 edges over the limit, a third repeater inserted by the
+ECO slowed the reads by 35 ps, and a third repeater on every net at
+placement skewed the top's flops over 98 ps, failed flat timing by 24.1 ps
+and took 18,624 inserted cells and 7,502 um2.
 
-| Figure | Release 1.1 | Release 1.2 | Target |
+| Figure | Release 1.1 | Development build | Target |
 | --- | --- | --- | --- |
-| Macro derate limits, top and flat | late 1.20 (bank read -60.9 ps at 1.481) | banks late 1.531 (bank 5 into partition 0's station) and early 0.007, window macros 2.261 and 0.117, at each level and flat | late at least 1.481, early at most 0.717 |
+| Bank read at SS, late derate 1.481 | -61.1 ps (bank 0 into partition 1's station) | +11.2 ps top, +8.9 ps flat (bank 5 into partition 0's station) | closed at both levels and flat |
+| Macro derate limits | banks late 1.20, early 0.08 | banks late 1.531 and early 0.007, window macros 2.261 and 0.117, at each level and flat | late at least 1.481, early at most 0.717 |
 | Inserted buffers and inverters at the top | 12,536 (1,466.4 um2) | 14,546 (1,676.0 um2) | at most 15,000 |
 | The top's own standard-cell area | 6,863.0 um2 | 7,065.4 um2 | at most 7,100 um2 |
-| The top's own power at TT on the workload | 23.5 mW | TOP_POWER | at most 25.0 mW |
+| The top's own power at TT on the workload | 23.5 mW | 23.7 mW, of 238.3 mW in all (sign-off `--only power` on the development build) | at most 25.0 mW |
 | Clock spread over both levels at SS | 61.8 ps, banks leading by 28.9 to 39.4 ps | 52.0 ps, banks leading by 14.1 to 21.8 ps | at most 85 ps, banks within 5 to 35 ps |
 | Partition budgets | measured budgets missed in `shift` hold at FF by 4.8 ps | met in `func` and `shift` at SS, TT and FF: setup +30.5 ps, hold +10.2 and +10.0 ps | met on the final layouts |
-| Views against sign-off | `egress_data[99]` -4.5 ps on the views, +49.4 ps in sign-off | VIEWS_FIGURE | no negative slack on the views |
+| Views against sign-off | `egress_data[99]` -4.5 ps on the views, +49.4 ps in sign-off | on the release 1.1 layouts with the new constraints: every port positive, `egress_data[99]` +47.4 ps, at most 14.8 ps above sign-off; not run on the new layouts | no negative slack on the views |
 
-Both levels' constraints now time the typical-only macros at SS with a late
+Both levels' constraints time the typical-only macros at SS with a late
 derate of 1.481, the kit's 1.41 with the cells' 5%, and at FF with an early
 derate of 0.717, in the layout as in sign-off (review row R11-1). The bank
 read, the design's longest single-cycle path, had lost its repeaters to the
@@ -136,31 +150,19 @@ routes nothing.
 
 ## Open items
 
-- **Partition budgets** (`partition_budgets` in signoff/pending). Each
-  boundary path is allocated between the levels by an even split of its
-  slack with a 20 ps guard band, and the top's layout is held to its setup
-  share. The partition, signed off on the round-3 budgets, meets the
-  allocation in both modes at SS and FF (`make allocation-check`). Against
-  the budgets measured on the release 1.1 top (`make budget-check`) it meets
-  `func` at SS, TT and FF and misses hold in `shift` at FF by 4.8 ps on six
-  `push_data` inputs, because `shift` takes a least delay of 0 at every port
-  while the top's measured driver there is stronger than round 3's. Flat
-  timing passes that hold with +10.0 ps. A partition rebuilt on the
-  allocation failed its own sign-off on static drop, 0.62% against 0.5%
-  ([budget allocation](runs/2026-12-21-budget-allocation.rst),
-  [release 1.1](runs/2026-12-21-release-1.1.rst)).
+- **Release 1.2** (review row R11-1). The top's sign-off fails the slew
+  limit on the far repeater input of 48 bank read nets, up to 387 ps against
+  320 ps, so the work above is not released; see its section. The bench,
+  the partition and flat timing pass, and `make checks`, `make handoff` and a
+  `make signoff` from a fresh clone were not run on it.
 - **Drop at one partition's full rate** (review row P-3). Sign-off's drop is
   taken at the workload's activity, one header every 32 cycles a partition.
   With one south partition at its full rate of one every 16 cycles (its power
-  scaled 1.37 times), the own drop check reads up to 2.50% on VDD and 2.66% on
+  scaled 1.37 times), the own drop check read up to 2.50% on VDD and 2.66% on
   VSS in the point model that sign-off uses, over the top's 2.5% share, and
-  both rails with the partition's own drop sum to 6.30%, over the 6% that the
-  0.672 V at the bumps allows, so cells there would see 0.628 V. The spread
-  model reads 2.75% in sum. The top's lower power in release 1.1 moved these
-  by 0.01%. Settling it needs a full-rate workload for sign-off's activity or
-  a denser grid over the south partitions
-  ([drop rows record](runs/2026-12-21-drop-rows.rst),
-  [release 1.1](runs/2026-12-21-release-1.1.rst)).
+  both rails with the partition's own drop summed to 6.30%, over the 6% that
+  the 0.672 V at the bumps allows, so cells there would see 0.628 V
+  ([release 1.1](runs/2026-12-21-release-1.1.rst)). Not measured again.
 - **Current density** (review row P-14). The kit's technology LEF has no
   current limits, so no check judges electromigration. The largest wire
   current is 13.2 mA on M9 in release 1.0, and was not measured again.
@@ -170,28 +172,38 @@ routes nothing.
 These were found by probes, reviews of the views and reasoning. None stops
 sign-off, and each is stated where it matters.
 
-- Bank timing at the kit's corner ratio (review row RR-4). The banks have
-  a typical view only and are timed with a late derate of 1.10. Setup closes
-  up to 1.20, while the kit's cells are 1.41 times as slow at SS as at TT. At
-  1.41 the bank 0 read into partition 1's push station misses by 45.7 ps
-  (60.9 ps with the cells' 5% added), where release 1.0 missed by 34.3 ps,
-  because the banks now lead by 25 ps where they aimed at 40 ps. Timing the
-  top's repair with the banks at 1.48 would remove it. Slow and fast views of
-  the banks would settle it.
-- The views read `egress_data[99]` 4.5 ps late at SS against its 420 ps
-  budget, where sign-off of the routed netlist gives +49.4 ps. A view's
-  clock-to-output arc carries the clock path that it shares with the
-  budget's reference register, derated late on one side and early on the
-  other without reconvergence credit, about 35 ps of the gap. The rest was
-  not traced. The integration notes give the figure.
+- Release 1.1 times the banks at a late derate of 1.10 (review row RR-4).
+  At the kit's ratio with the cells' 5% (1.481) its bank 0 read into
+  partition 1's station misses by 60.9 ps, over a 365 um net without
+  repeaters. The development build closes that read (see above).
+- Release 1.1's views read `egress_data[99]` 4.5 ps late at SS, where
+  sign-off gives +49.4 ps: the views' constraints moved each output delay by
+  the reference register's early arrival where sign-off takes the late one
+  (review row R11-3). The views that the current flow writes fix it.
+- The macros' corner derates of the development build come from one cell's
+  rising edge at its smallest table entry. The bank read there closes up to
+  1.531, and at the kit's falling ratio of 1.52 it keeps only 2.7 ps.
+- The layout prices signal wires on M6 and M5, which reads the bulk of the
+  paths as extraction does but the longest nets up to 250 ps fast. The bank
+  reads have repeaters of their own for that reason, and any other long net
+  that the estimate misjudges is left to the ECO on the extracted wires.
+- The clock tree builder skews the top's flops for paths that it finds
+  short when the tree is built. With the bank reads still on the length
+  repair's repeaters, or with a third repeater on each, the top's flops
+  spread over 80 to 98 ps, against 52 ps in the development build.
+- The views may read up to 15 ps more slack than sign-off on a port
+  (`view_slack_allowance` in `flow/check_views_settings.tcl`), from the
+  layout tool's timer and extraction against sign-off's.
 - The top's flow closes on the netlist that it was tuned with. The first
   release run synthesized the top without the partition's view (25,594
   cells); its layout broke the clock slew limit on two leaf buffers, the port
   skew limit by 2.9 ps and the 10% hold-buffer share
   ([first release run](runs/2026-12-21-release-first.rst)). Make now builds
   the view first.
-- Margins are thin: hold +8.5 ps at the top, +8.3 ps in the partition and
-  +10.0 ps in flat timing at FF, and setup +8.5 ps in flat timing at SS.
+- Margins are thin: in release 1.1, hold +8.5 ps at the top, +8.3 ps in the
+  partition and +10.0 ps in flat timing at FF, and setup +8.5 ps in flat
+  timing at SS. In the development build, setup +8.9 ps and hold +10.1 ps
+  in flat timing.
 - The top's layout closes with its repeater recovery on the netlist and
   placement it was tuned with. With the recovery's slew limit at 150 ps in
   place of 120 ps, routed slews reached 271 ps, setup missed by 113 ps before
@@ -239,7 +251,7 @@ simulation and equivalence tools and their versions are listed in
 | --- | --- |
 | `make test` | the test suite that CI runs: model tests and the tests of the own checks; the bench, mutants and coverage through sign-off at both levels, beside the flow; the partition through placement, its equivalence with the RTL, its early sign-off check and floorplan check; the top synthesized against the placed partition, its equivalence with the RTL and its fault run, its early sign-off check on that netlist, and its floorplan held to the floorplan targets; ends with a table of steps and `N passed, N failed` |
 | `make`, `make handoff` | both levels to GDS and the hand-off views |
-| `make signoff` | both levels from the RTL to GDS, sign-off of each (the partition first, since the top's drop check reads its power), the floorplan and scan-chain check of both placed levels, the own checks, flat timing, the clock report, the partition against its allocation, the power by class and the hand-off views; outside CI |
+| `make signoff` | both levels from the RTL to GDS, sign-off of each (the partition first, since the top's drop check reads its power), the floorplan and scan-chain check of both placed levels, the own checks, flat timing, the clock report, the partition against its allocation and against the budgets measured on the top, the macro derate limits, the power by class and the hand-off views; outside CI |
 | `make place-partition`, `make place-top` | synthesis, floorplan, scan and placement of a level under `build/` |
 | `make model` | the Murphi protocol models (needs the `rumur` package), outside CI |
 | `make checks` | scan shift simulation through every chain, four-state reset check, SLVT and hold-buffer shares, and the own static drop check on each rail and in sum over both (`make ir-spread`, which reads the partition's sign-off report, so sign the partition off first; `IR_SPREAD_FULL_RATE=u_partition_N` runs one partition at its full rate) |
@@ -248,11 +260,12 @@ simulation and equivalence tools and their versions are listed in
 | `make cts-top route-top eco-top gds-top picture-routed-top` | the top's clock tree, routing, timing ECO on the extracted wires, GDS and picture; `make picture-floorplan-top` draws the labelled floorplan |
 | `make budgets` | writes the allocation's budgets and sign-off entries for the partition into `build/allocation`, and the top's layout shares into `flow/top/partition_shares.tcl`, from `constraints/xfr_partition_allocation.csv` |
 | `make allocation-check` | runs sign-off's slack check of the partition against the allocation's budgets |
-| `make budget-check` | measures the budgets on the final top and runs sign-off's slack check of the partition against them; `scripts/budget_shift.py OLD NEW` shows how far each figure lies from the committed one |
+| `make budgets-shift` | measures the spine ports' least delays and hold-side drivers in `shift` on the final top, and rewrites the `shift` section of `constraints/xfr_partition_budgets.sdc` and its entries in `signoff/xfr_partition.ports.toml` |
+| `make budget-check` | measures the budgets on the final top in both modes and runs sign-off's slack check of the partition against them; `scripts/budget_shift.py OLD NEW` shows how far each figure lies from the committed one |
 | `make equiv-top`, `make equiv-top-fault` | proves the synthesized top equal to its RTL with the partitions and banks compared at their pins, and shows the proof failing on a netlist with one gate swapped |
 | `make handoff` | the hand-off views of each level in `build/handoff/xfr_partition/` and `build/handoff/tanana_xfr/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode), the view check, and `build/handoff/MANIFEST.txt` with their sha256 and the commit. It builds the routed top first where needed, and `make handoff-partition` writes the partition's views alone |
-| `make check-views` | reads each level's hand-off LEF, Liberty at SS and FF and SDC of each mode back as one instance in a wrapper, lists each port's timing arcs in `build/check_views/<level>/<mode>_<corner>.txt`, and fails on a port without an arc, an unconstrained endpoint or a constraint that fails. `make check-views-folder CHECK_VIEWS_DESIGN=xfr_partition CHECK_VIEWS_FOLDER=build/partition/views` checks one folder of views (`CHECK_VIEWS_SDC` names another folder for the SDCs). Inputs that the block does not read are listed with their reasons in `flow/check_views_settings.tcl` |
-| `make macro-derate` | steps the macros' late derate at SS and early derate at FF on each routed level and flat, with no layout change, and writes the largest and smallest at which setup and hold close, with their limiting paths, into `build/macro_derate/summary.txt` |
+| `make check-views` | reads each level's hand-off LEF, Liberty at SS and FF and SDC of each mode back as one instance in a wrapper, lists each port's timing arcs in `build/check_views/<level>/<mode>_<corner>.txt`, and fails on a port without an arc, an unconstrained endpoint or a constraint that fails. It lists each port's slack beside sign-off's for the same mode and corner, read from `build/signoff/<level>` (`CHECK_VIEWS_SIGNOFF` names another), and fails on a negative slack, on a view more than 15 ps above sign-off and on a sign-off report that is missing or older than its inputs. `make check-views-folder CHECK_VIEWS_DESIGN=xfr_partition CHECK_VIEWS_FOLDER=build/partition/views` checks one folder of views (`CHECK_VIEWS_SDC` names another folder for the SDCs). Inputs that the block does not read are listed with their reasons in `flow/check_views_settings.tcl` |
+| `make macro-derate` | steps the macros' late derate at SS and early derate at FF on each routed level and flat, with no layout change, and writes the largest and smallest at which setup and hold close, with their limiting paths, into `build/macro_derate/summary.txt`; it fails where a level closes only short of the constraints' 1.481 late or 0.717 early |
 | `make compare-layouts COMPARE_REFERENCE=FOLDER` | compares each level's routed DEF, netlist and SPEF with another build's byte for byte, and its GDS with the time stamps left out |
 | `make buffer-report` | classes the routed top's inserted buffers by clock tree, hold, port, long-net repeater and short-net repair, with their buses and distances, into `build/top/reports/buffers.txt` |
 | `make power-report` | shares the top's power at TT from its last sign-off among those classes and the flops, gates, logic, banks and partitions, into `build/top/reports/power_classes.txt` |
