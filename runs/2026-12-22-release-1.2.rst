@@ -325,3 +325,51 @@ Not run or not met
 - The views were corrected and checked on the release 1.1 layouts only.
 - The trials that chose the repeaters timed estimates on one database; only
   the runs in the table were routed.
+
+Far repeater midway between the load groups
+-------------------------------------------
+
+A later run moved each bank read net's far repeater from just short of the
+far group to midway between the near group's last load and the far group's
+first, and rebuilt the top from placement on the same partition. On bank 0
+the near repeater had stood at x = 119 um, its near loads at 131 to 141 um
+and the far repeater at 226 um, with the near loads spread over 40 um in y,
+so the far repeater's input carried the whole span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Far repeater at the far group
+     - Far repeater midway
+   * - Setup at SS after the clock tree
+     - +7.3 ps
+     - +26.8 ps
+   * - Routed setup at SS, hold at FF (after the ECO)
+     - +11.2 ps, +10.1 ps
+     - +16.0 ps, +10.1 ps
+   * - Spread at SS, banks' lead (routed)
+     - 51.6 ps, 14.1 to 21.8 ps
+     - 55.1 ps, 17.1 to 27.0 ps
+   * - Endpoints under the 10 ps hold margin at FF before the ECO
+     - 3 (worst +6.7 ps)
+     - 552 (worst +2.2 ps)
+   * - Hold buffers inserted by the ECO
+     - 381
+     - 942
+   * - Inserted buffers and inverters, area
+     - 14,546, 1,676.0 um2
+     - 15,659, 1,754.3 um2
+   * - The top's own standard-cell area
+     - 7,065.4 um2
+     - 7,149.6 um2
+   * - Sign-off ``--only electrical,slack,clocks``
+     - electrical failed, 48 slew pins at SS
+     - electrical 13 of 13 and slack 42 of 42 passed
+
+The slew failure is gone, but the census and the area are over the targets
+of 15,000 and 7,100 um2, through the ECO's hold buffers. Which endpoints
+took them, and why routing left 552 under the margin, has not been traced.
+The full sign-off of the top, flat timing, the clock report, the macro
+derate limits, the budgets, the checks and the hand-off were not run on this
+layout.

@@ -4,7 +4,9 @@
 # stations of the near and the far partition column. Without repeaters, extraction gave one such net
 # 352 ps of wire delay. Setup repair, left to buffer them, added 1,630 repeaters and left the reads
 # 40 ps slower than two repeaters a net: one just short of the near group, which drives it and the
-# second, and one just short of the far group. Both are held, so that later repairs leave them.
+# second, and one midway between the groups, which drives the far group. Both are held, so that
+# later repairs leave them. With the second just short of the far group, the wire between the two
+# ran 110 to 170 um and the second's input slew reached 387 ps at SS, over the 320 ps limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bank_read_cell BUFx6f_ASAP7_75t_R
@@ -77,7 +79,9 @@ foreach entry $bank_read_nets {
             lappend far [pin_name $load]
         }
     }
-    set far_x [expr {$driver_x + $side * max(0.0, $farthest - 2 * $bank_read_offset)}]
+    set near_extent [tcl::mathfunc::max {*}[lmap d $distances {expr {$d < ($nearest + $farthest) / 2 ? $d : 0.0}}]]
+    set far_start [tcl::mathfunc::min {*}[lmap d $distances {expr {$d < ($nearest + $farthest) / 2 ? $farthest : $d}}]]
+    set far_x [expr {$driver_x + $side * ($near_extent + $far_start) / 2}]
     set near_x [expr {$driver_x + $side * max(0.0, $nearest - $bank_read_offset)}]
     set far_repeater [insert_buffer -buffer_cell $bank_read_cell -load_pins [get_pins $far] -location [list $far_x $y] \
         -buffer_name bank_read_far -net_name bank_read_far]

@@ -38,6 +38,20 @@ check. Its record is
 figures below come from the layouts that the committed flow builds, made in
 the development build at commit 35ced91.
 
+**Latest flow change (commit after d8a86a5).** The far bank read repeater
+now stands midway between the near and the far group of loads. On that
+layout, rebuilt from placement, sign-off's electrical, slack and clocks
+checks of the top (`--only`) passed: no slew over the limit. Routed setup is
++16.0 ps at SS and hold +10.1 ps at FF, and the spread 55.1 ps at SS with the
+banks leading by 17.1 to 27.0 ps (flow reports). But the ECO on the routed
+top found 552 endpoints under its 10 ps hold margin at FF (3 before) and
+inserted 942 hold buffers (381 before), so the census is 15,659 inserted
+buffers and inverters (1,754.3 um2) and the top's own cell area 7,149.6 um2,
+over the targets of 15,000 and 7,100 um2 (`make buffer-report` on that
+layout). The cause of the new hold misses has not been traced, and the full
+sign-off, flat timing and the other checks were not run on that layout. The
+rest of this section describes the layout before the change.
+
 **The top's sign-off fails its slew limit.** Each bank read net now carries
 two held repeaters, one before each group of its loads. The wire between
 them runs 110 to 170 um across the hub, and on 48 nets its edge at the far
