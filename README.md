@@ -38,7 +38,7 @@ check. Its record is
 figures below come from the layouts that the committed flow builds, made in
 the development build at commit 35ced91.
 
-**Latest flow change (commit after d8a86a5).** The far bank read repeater
+**Latest flow change (commit 18d2845).** The far bank read repeater
 now stands midway between the near and the far group of loads. On that
 layout, rebuilt from placement, sign-off's electrical, slack and clocks
 checks of the top (`--only`) passed: no slew over the limit. Routed setup is
