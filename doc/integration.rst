@@ -360,8 +360,8 @@ reset input reaches its ready outputs through gates only, so those arcs are
 combinational.
 
 Reset the microengines and the network interface with ``rst_n``. A core reset
-drops every transfer in flight without a completion and leaves the header
-buffer and the windows unspecified. The ready outputs rise a few ``clk``
+drops every transfer in flight without a completion. Only the bytes that
+those transfers were writing are unspecified afterwards. The ready outputs rise a few ``clk``
 edges after ``rst_n`` rises, and every port works normally from then on.
 
 The AHB-Lite port follows the reset rules of the AHB-Lite protocol. It samples

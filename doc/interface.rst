@@ -437,7 +437,8 @@ one cycle after a signal bit is set in a full partition.
 The partition sends each command on ``cmd_`` in acceptance order, at most one
 a cycle and only while it holds a credit. It holds 4 credits after reset,
 spends one with each ``cmd_valid`` and gains one with each ``cmd_credit``
-pulse. ``cmd_extra_row`` is 1 for a read when ``(O[3:0] - A[3:0]) mod 16``
+pulse. A credit gained by a pulse in cycle X can be spent from cycle X + 3.
+``cmd_extra_row`` is 1 for a read when ``(O[3:0] - A[3:0]) mod 16``
 is not 0, and for a write when ``O[3:0]`` is not 0. Such a transfer is called
 marked.
 
@@ -619,8 +620,9 @@ BUSY get a zero-wait OKAY.
      - RO
      - 0x0
      - [0] ``core_reset``, the synchronized core-reset flag that the AHB
-       logic acts on, [1] ``access_busy``, the handshake to the core is not
-       at rest
+       logic acts on, [1] ``access_busy``, 1 from the opening of a request
+       to the core, a counter clear included, until its acknowledge is seen
+       low again, and 0 after a fabric reset
    * - 0x0C
      - ``ERROR``
      - RW1C
@@ -752,6 +754,11 @@ its registers leave reset at the fourth rising ``hclk`` edge after
 ``hresetn`` rises, or the fifth when the rise is within a setup or hold
 window.
 
+At the partition, whose ``rst_n`` is the top's synchronized core reset, the
+ready outputs fall at once when ``rst_n`` falls, every flop holds its reset
+value from the second rising ``clk`` edge after the fall, and the ready
+outputs rise at the second rising ``clk`` edge after ``rst_n`` rises.
+
 The AHB-Lite port follows the reset rules of the AHB-Lite protocol
 specification instead, and its first transfer waits for those registers.
 Edge 1 below is the first rising ``hclk`` edge after ``hresetn`` rises.
@@ -808,11 +815,13 @@ Edge 1 below is the first rising ``hclk`` edge after ``hresetn`` rises.
      - 0. Requests and beats in flight are dropped.
      - unaffected
    * - Header buffer and windows
-     - keep their contents, which are unspecified afterwards
+     - keep their contents, except the bytes that a write in flight at the
+       fall was writing, which hold the old or the new value
      - unaffected, though an open buffer write may or may not take place
    * - Counters
      - 0
-     - keep counting, ``count_enable`` returns to 1
+     - keep counting, except as a CONTROL write cut by the fall sets, and
+       ``count_enable`` returns to 1
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - running. Accesses to registers alone end OKAY. Core accesses end in
        ERROR as below. ``STATUS.core_reset`` reads 1.
@@ -841,9 +850,12 @@ core did not read for it. After an ERROR, an indirect write may or may not
 have taken place. The design review lists this case as DR-11.
 
 After ``hresetn`` rises, the fabric side opens no request until its
-synchronized acknowledge has been low for one full handshake round trip. An
-access that was open when ``hresetn`` fell has no effect on any later access
-(DR-10 in the design review).
+synchronized acknowledge has been low for one full handshake round trip. The
+core's late acknowledge of a core access that was open when ``hresetn`` fell
+is never taken as the answer to a later access (DR-10 in the design review).
+A register write whose data phase is open when ``hresetn`` falls may or may
+not take effect before the registers reset. A CONTROL write cut so can stop
+or clear the counters until ``count_enable`` is back at 1.
 
 .. list-table:: The first cycle after a reset ends
    :header-rows: 1
@@ -855,11 +867,11 @@ access that was open when ``hresetn`` fell has no effect on any later access
      - accepted and served as in normal operation, with all 16 entries and 4
        credits free
    * - Window read, after ``rst_n``
-     - accepted, and returns the unspecified contents of the window
+     - accepted, and returns the window's contents
    * - Wait-mask write or clear, after ``rst_n``
      - accepted, acting on a bitmap of zeros
    * - Operand read, after ``rst_n``
-     - the operand file's contents, which match the unspecified window
+     - the operand file's contents, which match the window
    * - Ingress beat or egress request, after ``rst_n``
      - accepted and served as in normal operation
    * - Core access on AHB-Lite, after ``rst_n``

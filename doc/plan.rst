@@ -151,7 +151,8 @@ Memories:
 The read window's write port takes the push path and its read port serves the
 microengine. The write window's write port takes the microengine and its read
 port serves the pull path. No port is shared between two users. Both macros
-have a typical timing view only, so they are timed with a 10% derate, and
+have a typical timing view only, so they are timed with the corner derates of
+the section Macro timing margin, and
 every figure that rests on them is an estimate. The kit's behavioural models
 are wrong or missing, so the project has its own. The bank model writes
 plainly (the kit's model ORs), and the window model returns an unknown value
