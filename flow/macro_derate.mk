@@ -15,7 +15,7 @@ $(MACRO_DERATE_SESSIONS): macro-derate-%:
 	@echo "macro_derate.tcl, $(subst -, ,$*)"
 	LEVEL=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
 		MACRO_DERATE_RESULTS=$(MACRO_DERATE) PARTITION_RESULTS=$(PARTITION) TOP_RESULTS=$(TOP) \
-		PARTITION_VIEWS=$(PARTITION)/views FLAT_INPUTS=$(FLAT_INPUTS) \
+		PARTITION_VIEWS=$(PARTITION)/views FLAT_INPUTS=$(FLAT_INPUTS) FLAT_EXTRA_CONSTRAINTS=$(FLAT_EXTRA_CONSTRAINTS) \
 		$(LAYOUT) scripts/macro_derate.tcl > $(MACRO_DERATE)/logs/macro_derate_$*.log 2>&1; \
 		status=$$?; grep -E '^Macro derate: ((partition|top|flat) |PASS|FAIL)' $(MACRO_DERATE)/logs/macro_derate_$*.log; \
 		$(STAGE_LOG_CHECK) $(MACRO_DERATE)/logs/macro_derate_$*.log > /dev/null || status=1; exit $$status

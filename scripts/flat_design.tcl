@@ -172,20 +172,13 @@ if {[llength $annotation_faults]} {
 }
 
 # Read the top's constraints for the mode, with the clocks propagated
+# They set every derate: 5% on cells and wires, and the macros' corner derates for the corner read.
 set clock_tree_built 1
 read_sdc constraints/tanana_xfr.sdc
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
         stop "clock [get_full_name $clock] is not propagated"
     }
-}
-
-# Derate every cell and wire by 5%, and the macros with only a typical view by 10%
-set_timing_derate -early 0.95 -cell_delay -net_delay
-set_timing_derate -late 1.05 -cell_delay -net_delay
-foreach name $macro_names {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$name]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$name]
 }
 
 # Read extra constraints, for what-if runs and the failing cases of the tests
@@ -205,7 +198,8 @@ lappend header "Constraints: constraints/tanana_xfr.sdc, clocks propagated"
 if {$extra_constraints ne ""} {
     lappend header "Extra constraints: $extra_constraints"
 }
-lappend header "Derates: 5% early and late on cells and wires, 10% on $macro_names"
+lappend header "Derates: those of the constraints, 5% early and late on cells and wires, and on $macro_names\
+    [format %.3f $::macro_late_derate] late and [format %.3f $::macro_early_derate] early at $corner"
 lappend header "Estimates: $macro_names have a typical view only, so paths through them are estimates at every corner"
 foreach clock [all_clocks] {
     set arrival [at_mean_arrival $clock]

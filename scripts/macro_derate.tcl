@@ -44,8 +44,9 @@ proc require {args} {
     }
 }
 
-# Read the level as its sign-off times it, with the sign-off derates
-# The flat design comes from the flat timing's own reader, which applies the same derates.
+# Read the level as its sign-off times it, with the constraints' derates
+# The flat design comes from the flat timing's own reader, which reads the top's constraints and sets no
+# derate of its own.
 switch $timed_level {
     partition {
         source flow/settings.tcl
@@ -110,12 +111,36 @@ if {$corner eq "SS"} {
     set kit_ratios {75.5 "kit ratio, rising" 72.2 "kit ratio, falling"}
 }
 
-# Stop if the constraints time the macros at another derate
-foreach kind $kinds {
-    set applied [expr {$sense eq "late" ? $::macro_late_derate : $::macro_early_derate}]
-    if {abs($applied * 100.0 - $signoff_derate) > 0.01} {
-        stop "the constraints time $kind at a $sense derate of $applied, not [expr {$signoff_derate / 100.0}]"
+# Stop if the timer holds another derate on a macro than the sign-off one
+# The derates are read back from the timer itself, through the constraints that it writes, so that a derate
+# set after the constraints were read counts as well. Every derate line on a library cell must parse.
+set timer_constraints $results/timer_constraints.sdc
+write_sdc $timer_constraints
+set held [dict create]
+set constraint_file [open $timer_constraints]
+while {[gets $constraint_file line] >= 0} {
+    if {![string match "set_timing_derate*get_lib_cells*" $line]} {
+        continue
     }
+    if {![regexp {^set_timing_derate -cell_delay -(early|late) ([0-9.]+) \[get_lib_cells \{([^ {}]+)\}\]$} \
+            $line -> line_sense value lib_cell]} {
+        close $constraint_file
+        stop "cannot read the derate line '$line' of $timer_constraints"
+    }
+    dict lappend held [list [lindex [split $lib_cell /] end] $line_sense] $value
+}
+close $constraint_file
+foreach kind $kinds {
+    if {![dict exists $held [list $kind $sense]]} {
+        stop "the timer holds no $sense derate on $kind (read back in $timer_constraints)"
+    }
+    foreach value [dict get $held [list $kind $sense]] {
+        if {abs($value * 100.0 - $signoff_derate) > 0.01} {
+            stop "the timer times $kind at a $sense derate of $value, not [format %.3f [expr {$signoff_derate / 100.0}]]\
+                (read back in $timer_constraints)"
+        }
+    }
+    puts "$check_name: the timer holds [join [dict get $held [list $kind $sense]] {, }] as the $sense derate of $kind"
 }
 set coarse_step 5
 

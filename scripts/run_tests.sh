@@ -33,7 +33,7 @@ step() {
   step function-top signoff run signoff/tanana_xfr.toml -j "$function_jobs" \
     --only lock,design,bench,mutants,coverage --out "$out/signoff-top"
   step function-partition signoff run signoff/xfr_partition.toml -j "$function_jobs" \
-    --only lock,design,bench --out "$out/signoff-partition"
+    --only lock,design,bench,mutants,coverage --out "$out/signoff-partition"
 ) &
 function_lane=$!
 

@@ -93,6 +93,7 @@ def test_flat_timing_fails_on_empty_sections(tmp_path):
     summary = (tmp_path / "results" / "func_SS" / "summary.txt").read_text()
     assert re.search(r"^cmd_\s+out of(\s+-?\d+\.\d){5}$", summary, re.M)
     assert "Top wires: extracted" in summary
+    assert "and on fakeregfile_128x64 fakeram_256x128 1.481 late and 0.900 early at SS" in summary
 
 
 def test_flat_timing_marks_estimated_top_wires(tmp_path):
