@@ -506,10 +506,11 @@ foreach port {clk hclk} {
 source flow/top/scan_restitch.tcl
 
 # Read the constraints again, so that port delays count from the mean arrival of the built tree
+# The wires are estimated first, since the register nearest the mean arrival is chosen as they are read.
+estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc constraints/tanana_xfr.sdc
 source flow/top/layout_constraints.tcl
-estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 # Hold keeps 10 ps in hand, because flat timing across both levels reads hold a few ps worse than

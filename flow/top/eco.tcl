@@ -4,6 +4,14 @@ source flow/top/corners.tcl
 source flow/top/insertion.tcl
 source flow/top/summary.tcl
 read_db $results/routed.odb
+
+# Time the extracted wires of the routed top
+# They are read ahead of the constraints, because the port delays count from the register nearest the
+# mean clock arrival, and that register is chosen when the constraints are read: without wires it was one
+# 13 ps early at FF, and the repair then took every input port 8 ps short of its hold margin.
+foreach corner {SS FF} {
+    read_spef -corner $corner $results/routed.spef
+}
 set mode func
 set scan_enable_free 1
 set clock_tree_built 1
@@ -22,10 +30,6 @@ if {[info exists ::env(PARTITION_RESULTS)]} {
 set latency [partition_latency $partition_results {SS FF}]
 set summary [open $reports/eco_summary.txt w]
 
-# Time the extracted wires of the routed top
-foreach corner {SS FF} {
-    read_spef -corner $corner $results/routed.spef
-}
 report_corners eco_before $reports $summary
 
 # Note every cell as it stands

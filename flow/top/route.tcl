@@ -5,12 +5,19 @@ source flow/top/insertion.tcl
 source flow/top/summary.tcl
 source flow/top/cuts.tcl
 read_db $results/cts.odb
+source $layer_rc_script
+
+# Estimate the wires ahead of the constraints, priced as the clock tree stage priced them
+# The port delays count from the register nearest the mean clock arrival, chosen when the constraints
+# are read, so the wires must be there to choose it as the clock tree stage did.
+set_wire_rc -signal -layers $signal_estimate_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set mode func
 set scan_enable_free 1
 set clock_tree_built 1
 read_sdc constraints/tanana_xfr.sdc
 source flow/top/layout_constraints.tcl
-source $layer_rc_script
 set_dont_use $layout_dont_use
 set_routing_layers -signal M2-[lindex [split $top_signal_layers -] 1] -clock $top_clock_layers
 set reports $results/reports

@@ -19,14 +19,14 @@ read_db $results/final.odb
 # A driver on the clock port would be counted into every arc of the view. With scan_en free, one view
 # serves both modes: the scan paths keep their arcs, scan_en gets its own, and the functional arcs are
 # those of func, since an arc does not depend on the period.
+# The extracted wires are read first, since the register nearest the mean clock arrival is chosen as the
+# constraints are read.
+read_spef $results/final.spef
 set mode func
 set port_drivers 0
 set clock_tree_built 1
 set scan_enable_free 1
 read_sdc constraints/tanana_xfr.sdc
-
-# Time the extracted wires
-read_spef $results/final.spef
 
 # Write this corner's timing view with the die's area
 set views $results/views
