@@ -50,6 +50,96 @@ set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Split each register clock leaf whose far sinks see too slow an edge
+# Sign-off bounds the edge at the flops' clock pins at TT to 60 ps, and this session times SS and FF, where
+# the routed leaves read about 1.08 times their TT edge. A leaf whose worst sink reads over 62 ps at SS
+# gets a second driver of its own cell, fed from the same net and standing at the centre of the half of
+# its sinks that lies farther from the first driver, so both halves keep the same number of stages.
+# The new leaf net is held as the clock tree's nets are. The split follows the repair, which would time
+# the two changed leaves without wires: ahead of it, the repair added 21 cells and still left the same
+# scan path into a moved flop at the same hold slack.
+set clock_slew_bound 62
+set leaf_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {$slew > $clock_slew_bound && (![dict exists $leaf_slews $net_name] || [dict get $leaf_slews $net_name] < $slew)} {
+        dict set leaf_slews $net_name $slew
+    }
+}
+proc centre {group} {
+    set n [llength $group]
+    list [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double($n))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($n))}]
+}
+set split_leaves {}
+set split_index 0
+dict for {net_name slew} $leaf_slews {
+    set leaf [$block findNet $net_name]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "clock leaf $net_name reads [format %.1f $slew] ps at SS, but no buffer drives it"
+    }
+    set driver_inst [$driver getInst]
+    set feed [[$driver_inst findITerm A] getNet]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        error "clock leaf $net_name reads [format %.1f $slew] ps at SS with a single sink"
+    }
+    # Halve the sinks across the longer side of their box, and move the half farther from the driver
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set driver_position [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set low_gap [expr {abs([lindex [centre $low] $axis] - $driver_position)}]
+    set high_gap [expr {abs([lindex [centre $high] $axis] - $driver_position)}]
+    set moved [expr {$high_gap >= $low_gap ? $high : $low}]
+    set name clkbuf_split_$split_index
+    incr split_index
+    set new_inst [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    # The tree's nets are held, so the hold is lifted while the pins move
+    set held [list [$feed isDoNotTouch] [$leaf isDoNotTouch]]
+    $feed setDoNotTouch 0
+    $leaf setDoNotTouch 0
+    [$new_inst findITerm A] connect $feed
+    [$new_inst findITerm Y] connect $new_net
+    foreach sink $moved {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $feed setDoNotTouch [lindex $held 0]
+    $leaf setDoNotTouch [lindex $held 1]
+    $new_inst setLocation {*}[centre $moved]
+    $new_inst setPlacementStatus PLACED
+    $new_net setDoNotTouch 1
+    lappend split_leaves $leaf
+    set line [format "ECO: clock leaf %s read %.1f ps at SS; %d of its %d sinks moved to %s" $net_name $slew \
+        [llength $moved] [llength $sinks] $name]
+    puts $summary $line
+    puts $line
+}
+
 # Legalize only the new and resized cells
 # Cells that the repair left alone are locked, so their wires stay valid.
 set changed {}
@@ -83,6 +173,9 @@ foreach inst $changed {
         }
         dict set touched [$net getName] $net
     }
+}
+foreach net $split_leaves {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
