@@ -7,8 +7,8 @@ read_db $results/routed.odb
 
 # Time the extracted wires of the routed top
 # They are read ahead of the constraints, because the port delays count from the register nearest the
-# mean clock arrival, and that register is chosen when the constraints are read: without wires it was one
-# 13 ps early at FF, and the repair then took every input port 8 ps short of its hold margin.
+# mean clock arrival, and that register is chosen when the constraints are read, as sign-off chooses it
+# on its extracted wires.
 foreach corner {SS FF} {
     read_spef -corner $corner $results/routed.spef
 }
@@ -55,9 +55,8 @@ repair_timing -hold -hold_margin $hold_margin
 # the routed leaves read about 1.08 times their TT edge. A leaf whose worst sink reads over 62 ps at SS
 # gets a second driver of its own cell, fed from the same net and standing at the centre of the half of
 # its sinks that lies farther from the first driver, so both halves keep the same number of stages.
-# The new leaf net is held as the clock tree's nets are. The split follows the repair, which would time
-# the two changed leaves without wires: ahead of it, the repair added 21 cells and still left the same
-# scan path into a moved flop at the same hold slack.
+# The new leaf net is held as the clock tree's nets are. The split follows the repair, since this session
+# would time the two changed leaves without wires, so the paths of the moved flops are not repaired again.
 set clock_slew_bound 62
 set leaf_slews [dict create]
 foreach pin [all_registers -clock_pins] {
