@@ -613,8 +613,11 @@ been run and passed, with the record named.
        stays on the round-3 budgets that it is signed off on, and a check
        shows that it meets the allocation too.
      - ``make allocation-check`` and ``make budget-check`` on the final
-       layouts (runs/2026-12-21-release-1.1).
-     - open (shift hold at FF misses by 4.8 ps against the measured budgets)
+       layouts (runs/2026-12-21-release-1.1, runs/2026-12-22-release-1.2).
+     - open (release 1.2 meets the measured budgets in both modes, but
+       misses the allocation in ``func`` by 22.2 ps of setup at
+       ``scan_in[0]``, 8.2 ps of output hold at ``cmd_tag[1]`` and 6.2 ps
+       of hold at ``me_signal_wait_mask[10]``)
    * - RR-8
      - Clock spread was 92.9 ps against 100 ps at SS, tree building varied
        strongly between placements, and banks 6 and 7 led the top's flops
@@ -652,13 +655,15 @@ been run and passed, with the record named.
      - serious
      - Both levels' constraints time the typical-only macros at 1.481 late
        at SS and 0.717 early at FF, in the layout as in sign-off. Each bank
-       read net takes two held repeaters at placement. The recovery keeps
-       the repeaters whose removal would miss setup, and the banks lead by
-       15 ps.
-     - Sign-off of both levels, flat timing and ``make macro-derate`` on the
-       layouts of the development build (runs/2026-12-22-release-1.2).
-     - open (setup closes at both levels and flat; the top's sign-off fails
-       the slew limit on 48 far bank read repeater inputs)
+       read net takes two held repeaters at placement, the far one midway
+       between its load groups. The recovery keeps the repeaters whose
+       removal would miss setup, and the banks lead by 15 ps. Flat timing
+       takes the macros' derates from the constraints too.
+     - Sign-off of both levels at the release bars, flat timing and
+       ``make macro-derate`` on the release 1.2 layouts
+       (runs/2026-12-22-release-1.2): the bank read +32.1 ps at the top and
+       flat, banks closing up to 1.621.
+     - fixed
    * - R11-2
      - The partition's ``shift`` constraints gave every port the tester's
        least delay of 0, but the spine ports are driven by the same top
@@ -670,8 +675,8 @@ been run and passed, with the record named.
        the top in ``shift`` as in ``func`` and written into the budgets'
        ``shift`` section. The microengine and scan ports keep the tester's
        budget.
-     - ``make budget-check`` on the layouts of the development build
-       (runs/2026-12-22-release-1.2).
+     - ``make budget-check`` on the release 1.2 layouts
+       (runs/2026-12-22-release-1.2): ``shift`` hold at FF +9.7 ps.
      - fixed
    * - R11-3
      - The top's views read ``egress_data[99]`` at -4.5 ps at SS, where
@@ -691,8 +696,12 @@ been run and passed, with the record named.
        older than the views' inputs.
      - ``tests/test_check_views_signoff.py``, which fails on a view slowed by
        300 ps, and the view check on the release 1.1 layouts with the new
-       constraints (runs/2026-12-22-release-1.2).
-     - fixed (not run on the new layouts)
+       constraints, and on the release 1.2 layouts
+       (runs/2026-12-22-release-1.2), where no port is negative but three
+       inputs read hold at SS up to 15.7 ps above sign-off, over the 15 ps
+       allowed.
+     - open (views above sign-off by 15.1 to 15.7 ps on three inputs' hold
+       at SS)
 
 The reviews also recomputed figures that held. Sustained traffic loads each
 used bank at 50% or less, and the pin counts fit every edge. After R2-3

@@ -98,11 +98,11 @@ The two bumps beside each partition centre are those at x = 78.517 and
 and 4 the other bumps sit 8 um from the die edge, over the port-buffer strip.
 
 With the activity of the testbench's workload run, sign-off gives the block
-237.5 mW at the typical corner, 41.5 mW of it in each partition. That is about
-339 mA on each rail at 0.7 V, or 13.0 mA a bump on average. The block's own
+238.3 mW at the typical corner, 41.7 mW of it in each partition. That is about
+340 mA on each rail at 0.7 V, or 13.1 mA a bump on average. The block's own
 static drop is planned within 3% of the supply on each rail, 2.5% at the top
 level and 0.5% in a partition, measured from these bumps. Sign-off reads
-1.71% on VDD and 1.52% on VSS at the top level, both at partition 3's pin
+1.72% on VDD and 1.52% on VSS at the top level, both at partition 3's pin
 centre, and 0.42% in the partition.
 
 A cell sees VDD minus VSS, so the drops of both rails add, and the top
@@ -124,33 +124,33 @@ sign-off.
      - Sum, and what cells see
    * - Current of each partition at its pin centre, as sign-off takes it
      - partition 3, middle of its south pin row
-     - 1.83% + 1.94%
+     - 1.83% + 1.95%
      - 0.42% + 0.42%
-     - 4.60% (32.2 mV), 0.640 V
+     - 4.62% (32.3 mV), 0.640 V
    * - Current spread over each partition's supply pins
      - partition 3, east end
-     - 0.38% + 0.78%
+     - 0.38% + 0.79%
      - 0.42% + 0.42%
-     - 2.00%, 0.658 V
+     - 2.01%, 0.658 V
    * - Partition 3 at its full rate, current at its pin centre
      - partition 3, middle of its south pin row
-     - 2.50% + 2.66%
+     - 2.51% + 2.67%
      - 0.58% + 0.57%
-     - 6.30% (44.1 mV), 0.628 V
+     - 6.33% (44.3 mV), 0.628 V
    * - Partition 3 at its full rate, current spread
      - partition 3, east half
-     - 0.68% + 0.92%
+     - 0.69% + 0.93%
      - 0.58% + 0.57%
-     - 2.75%, 0.653 V
+     - 2.76%, 0.653 V
 
 The sum is within its 6% at the workload's activity, one header every 32
 cycles a partition. With one south partition at its full rate of one header
-every 16 cycles, the point model reads 6.30%, and cells there would see
+every 16 cycles, the point model reads 6.33%, and cells there would see
 0.628 V, 2 mV below the slow corner. The spread model, which places each
-partition's current where its cells draw it, reads 2.75% for the same case.
+partition's current where its cells draw it, reads 2.76% for the same case.
 Both are estimates, because the banks' and window macros' power is stated,
 and the full-rate partition's own drop is scaled from its sign-off with its
-power. The figures come from ``make ir-spread`` on the release 1.1 layouts,
+power. The figures come from ``make ir-spread`` on the release 1.2 layouts,
 with the top's and the partition's sign-off reports of the same layouts.
 
 Clocks
@@ -181,25 +181,25 @@ the mean is the one that the hand-off SDC names.
      - Mean
      - Latest
    * - ``clk`` at SS
-     - 303.6
-     - 363.2
-     - 409.5
+     - 333.5
+     - 364.1
+     - 399.3
    * - ``clk`` at FF
-     - 203.0
-     - 240.9
-     - 281.0
+     - 213.1
+     - 236.2
+     - 267.0
    * - ``hclk`` at SS
-     - 134.5
-     - 140.0
-     - 146.3
+     - 134.8
+     - 141.8
+     - 148.2
    * - ``hclk`` at FF
      - 88.5
-     - 93.4
-     - 98.5
+     - 93.7
+     - 97.8
 
-The flat clock report of the release 1.1 layouts, with a ``BUFx4_ASAP7_75t_R``
-driving the port, reads the latest ``clk`` arrival at 399.4 ps and a spread of
-61.8 ps at SS (264.3 ps and 51.5 ps at FF).
+The flat clock report of the release 1.2 layouts, with a ``BUFx4_ASAP7_75t_R``
+driving the port, reads the latest ``clk`` arrival at 398.8 ps and a spread of
+53.9 ps at SS (265.9 ps and 48.2 ps at FF).
 
 The port budgets count from the mean arrival, because the microengines and
 the network interface are clocked from the same cluster tree. Your tree must
@@ -263,41 +263,38 @@ release layouts (``build/check_views/tanana_xfr/``).
      - Setup at SS
      - Hold at FF
    * - ``me<p>_`` inputs
-     - 22.6 (``me1_signal_clear_mask[6]``)
-     - 18.1 (``me0_signal_wait_mask[13]``)
+     - 17.1 (``me1_signal_clear_mask[1]``)
+     - 18.6 (``me0_signal_clear_mask[12]``)
    * - ``ingress_``, ``egress_`` inputs
-     - 38.1 (``egress_ready``)
-     - 10.9 (``egress_request_address[4]``)
+     - 31.2 (``egress_request_valid``)
+     - 16.4 (``ingress_data[71]``)
    * - ``ahb_`` inputs
-     - 247.7 (``ahb_hwdata[21]``)
-     - 18.6 (``ahb_haddr[3]``)
+     - 132.9 (``ahb_hwdata[21]``)
+     - 51.1 (``ahb_hwdata[2]``)
    * - ``me<p>_`` registered outputs
-     - 93.3 (``me0_access_ready``)
-     - 33.4 (``me1_read_data[10]``)
+     - 115.7 (``me2_access_ready``)
+     - 75.7 (``me3_read_data_valid``)
    * - ``me<p>_operand_*_data``
-     - 14.1 (``me0_operand_a_data[4]``)
-     - 60.7 (``me3_operand_a_data[2]``)
+     - 80.2 (``me0_operand_b_data[5]``)
+     - 109.8 (``me3_operand_a_data[22]``)
    * - ``ingress_``, ``egress_`` outputs
-     - -4.5 (``egress_data[99]``)
-     - 32.2 (``ingress_ready``)
+     - 58.0 (``egress_valid``)
+     - 63.3 (``ingress_ready``)
    * - ``ahb_`` outputs
-     - 221.0 (``ahb_hrdata[30]``)
-     - 111.4 (``ahb_hrdata[21]``)
+     - 209.9 (``ahb_hrdata[20]``)
+     - 104.0 (``ahb_hresp``)
    * - ``scan_in``, in ``func``
-     - 126.6 (``scan_in[16]``)
-     - 16.4 (``scan_in[34]``)
+     - 70.6 (``scan_in[17]``)
+     - 15.6 (``scan_in[4]``)
 
-The views read ``egress_data[99]`` 4.5 ps late at SS. Sign-off of the
-routed netlist gives that output +49.4 ps, and flat timing of both levels
-passes every output. A view's clock-to-output arc carries the whole clock
-path, and its SDC moves the budget by the early arrival of the reference
-register, so the clock path that both share is derated late on one side and
-early on the other, about 35 ps of its 345 ps, and no reconvergence credit
-takes it back. The rest of the gap was not traced. Where your timing reads
-the views, give that output the 4.5 ps or take its figure from the netlist
-with its SPEF. The inputs' margin is smaller in sign-off, where each input
-has its ``BUFx4_ASAP7_75t_R``. The least there is +13.9 ps of setup at SS,
-on ``egress_ready``.
+Every port has positive slack on the views. They are written by the layout
+tool from its own extraction, and sign-off extracts afresh, so a port may
+read a little more or less slack on the views than in sign-off. The view
+check compares each port: at SS three inputs read up to 15.7 ps more hold
+slack than sign-off (``ahb_hwdata[31]``: 184.6 ps against 168.9 ps), over the
+15 ps that the check allows, and at FF, where hold binds, at most 11.9 ps
+more. On ``me1_signal_clear_mask[1]``, the input with the least setup slack,
+the views read 17.1 ps and sign-off +23.7 ps at SS.
 
 One Liberty view a corner serves both modes. It was written with
 ``scan_en`` free, so ``scan_in``, ``scan_out`` and ``scan_en`` have their arcs
@@ -332,16 +329,16 @@ Resets.
      - While ``hresetn`` is low
    * - ``me<p>_cmd_ready``, ``me<p>_access_ready``, ``ingress_ready``,
        ``egress_request_ready``, ``ingress_written``, ``egress_valid``
-     - 0 without waiting for an edge, within 589.2 ps of the fall at SS and
-       348.8 ps at FF
+     - 0 without waiting for an edge, within 640.4 ps of the fall at SS and
+       362.4 ps at FF
      - unaffected
    * - every other core valid output and ``me<p>_wake``
      - 0 within the first rising ``clk`` edges of the reset
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - running. Core accesses end in ERROR, and ``STATUS.core_reset`` reads 1.
-     - 1 and 0 without waiting for an edge, within 526.5 ps of the fall at SS
-       and 268.4 ps at FF
+     - 1 and 0 without waiting for an edge, within 452.7 ps of the fall at SS
+       and 232.3 ps at FF
    * - Inputs of the domain
      - ignored
      - ignored, and your masters must drive ``ahb_htrans`` IDLE
@@ -352,10 +349,10 @@ paths as clear arcs from ``rst_n`` and ``hresetn`` (a preset arc to
 ``ahb_hreadyout``), and your timing reads them only where preset and clear
 arcs are enabled. The times above are the views' latest, with a sharp fall
 at the port, 10 fF on the output and the 5% derate, as the view check of
-``make handoff`` lists them for each output. The slowest is
-``me0_access_ready``. On the release 1.0 layout the same paths timed on the
-routed netlist, without a driver on the port, read within 1 ps of the views.
-That comparison was not repeated on the release 1.1 layout. In the partition's own views the
+``make handoff`` lists them for each output, on the release 1.2 layouts. The
+slowest is ``me2_access_ready``. On the release 1.0 layout the same paths
+timed on the routed netlist, without a driver on the port, read within 1 ps
+of the views. That comparison was not repeated on later layouts. In the partition's own views the
 reset input reaches its ready outputs through gates only, so those arcs are
 combinational.
 
@@ -536,17 +533,13 @@ the port figures above passes through a macro. The macros' power is stated,
 3 mW for each window macro and 6 mW for each bank, 96 mW in all, not
 characterized, so the power and drop figures are estimates.
 
-On the routed layouts, setup closes with the banks' late derate up to 1.531
-at SS and the window macros' up to 2.261, and hold closes with early derates
-down to 0.007 for the banks and 0.117 for the window macros at FF. At the
-falling edge's ratio of 1.52 the bank read still passes with +2.7 ps. When
-slow and fast views of the banks are available, time the block with them
-before you accept it. The constraints in this checkout, for the next release,
-time the macros at SS with a late derate of 1.481 and at FF with an early
-derate of 0.717, the kit's ratios with the cells' 5%, and the layouts that
-they build close the bank read at both levels, but the next release is not
-out yet. The read from bank 5 into partition 0's push station
-will be the first path to fail.
+On the release 1.2 layouts, setup closes with the banks' late derate up to
+1.621 at SS and the window macros' up to 2.261, and hold closes with early
+derates down to 0.007 for the banks and 0.117 for the window macros at FF
+(``make macro-derate``). At the falling edge's ratio of 1.52 the bank read
+still passes with +23.6 ps. The read from bank 0 into the egress's output
+slot 0 will be the first path to fail. When slow and fast views of the banks
+are available, time the block with them before you accept it.
 
 Hand-off views
 --------------

@@ -523,3 +523,43 @@ out the tap cells.
      - \-
      - \-
      - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - 2026-12-22
+     - xfr_partition
+     - release 1.2 layout, sign-off with ``--record`` and at the release bars
+     - +27.8
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 3,599
+     - `release 1.2 <2026-12-22-release-1.2.rst>`_
+   * - 2026-12-22
+     - tanana_xfr
+     - layout of the far repeater midway, ECO before the port reference fix, sign-off ``--only electrical,slack,clocks``
+     - +16.0 (layout timer)
+     - 0
+     - +10.1 (FF, layout timer)
+     - 0
+     - 0
+     - 7,150
+     - `release 1.2 <2026-12-22-release-1.2.rst>`_
+   * - 2026-12-22
+     - tanana_xfr
+     - layout of commit 52ac885, sign-off with ``--record``, failed clocks (slew at TT on one leaf)
+     - +24.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 7,097
+     - `release 1.2 <2026-12-22-release-1.2.rst>`_
+   * - 2026-12-22
+     - tanana_xfr
+     - release 1.2 layout (commit f1e1b18), sign-off with ``--record`` and at the release bars
+     - +23.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 7,097
+     - `release 1.2 <2026-12-22-release-1.2.rst>`_

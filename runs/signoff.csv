@@ -1,19 +1,19 @@
 name,figure,value
 tanana_xfr,bench_packet_interval_cycles,8
 tanana_xfr,bench_read_latency_cycles,13
-tanana_xfr,cell_area_um2,6873.17
+tanana_xfr,cell_area_um2,7097.11
 tanana_xfr,core_area_um2,69013.6
 tanana_xfr,die_area_um2,69013.6
 tanana_xfr,excepted_endpoints,1353
 tanana_xfr,exceptions,8
-tanana_xfr,hold_slack_ns,0.008516
+tanana_xfr,hold_slack_ns,0.008218
 tanana_xfr,max_delays_ns,16.26
 tanana_xfr,period_ns,0.84
-tanana_xfr,power_mw,237.473
-tanana_xfr,setup_slack_ns,0.0139
-tanana_xfr,synth_cells,25773
+tanana_xfr,power_mw,238.293
+tanana_xfr,setup_slack_ns,0.023676
+tanana_xfr,synth_cells,25674
 tanana_xfr,timed_endpoints,43857
-tanana_xfr,wire_length_um,886484
+tanana_xfr,wire_length_um,940393
 xfr_partition,bench_packet_interval_cycles,8
 xfr_partition,bench_read_latency_cycles,13
 xfr_partition,cell_area_um2,3598.53

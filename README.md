@@ -26,71 +26,51 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | 1.0 | 92cf7e5, layouts of b13e721 | Both levels and flat timing signed off from one clean `make signoff` | SIGNOFF PASS at both levels; setup +32.6 ps (partition), +16.2 ps (top), +17.3 ps (flat) at SS; hold +8.3, +7.6 and +8.8 ps at FF; 258.0 mW; top drop 1.72% VDD, 1.52% VSS |
 | 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
 | 1.1 | 0d89179 | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
+| 1.2 | the commit that adds this row, layouts of f1e1b18 | Typical-only macros timed at the kit's corner ratio (1.481 late at SS, 0.717 early at FF) in the layout, sign-off and flat timing; two held repeaters on each bank read net; port delays in the layout counted from the register that sign-off picks; a clock leaf split by the ECO; the partition's `shift` budgets measured on the top; views' constraints matched to sign-off and checked port by port; the partition's mutants and coverage in CI; the interface specification clarified at six points | SIGNOFF PASS at both levels at the release bars; setup +27.8 ps (partition), +23.7 ps (top), +15.3 ps (flat) at SS; hold +10.2, +8.2 and +8.5 ps at FF; bank read +32.1 ps at 1.481; 238.3 mW, the top's own 23.7 mW; 14,982 inserted buffers and inverters; the top's cells 7,097.1 um2; clock spread 53.9 ps at SS; open: the allocation check, the views' hold at SS, the drop at full rate |
 
-## Work towards release 1.2 (not released)
+## Release 1.2
 
-Release 1.1 stays the current release: its commit, figures and sign-off are
-in the table above and under Targets. The work towards release 1.2 times the
-banks and window macros, which have typical views only, at the kit's corner
-ratio. It has not been released, because the top's sign-off fails one
-check. Its record is
-[runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst), and the
-figures below come from the layouts that the committed flow builds, made in
-the development build at commit 35ced91.
+Release 1.2 times the banks and window macros, which have typical timing
+views only, at the kit's corner ratio, and closes timing on it at both
+levels and flat. Its record is
+[runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst), and its
+figures come from the layouts of commit f1e1b18, built in the development
+build and again from a fresh clone, byte for byte equal.
 
-**Latest flow change (commit 18d2845).** The far bank read repeater
-now stands midway between the near and the far group of loads. On that
-layout, rebuilt from placement, sign-off's electrical, slack and clocks
-checks of the top (`--only`) passed: no slew over the limit. Routed setup is
-+16.0 ps at SS and hold +10.1 ps at FF, and the spread 55.1 ps at SS with the
-banks leading by 17.1 to 27.0 ps (flow reports). But the ECO on the routed
-top found 552 endpoints under its 10 ps hold margin at FF (3 before) and
-inserted 942 hold buffers (381 before), so the census is 15,659 inserted
-buffers and inverters (1,754.3 um2) and the top's own cell area 7,149.6 um2,
-over the targets of 15,000 and 7,100 um2 (`make buffer-report` on that
-layout). The cause of the new hold misses has not been traced, and the full
-sign-off, flat timing and the other checks were not run on that layout. The
-rest of this section describes the layout before the change.
+- Both levels' constraints time the typical-only macros at SS with a late
+  derate of 1.481, the kit's 1.41 with the cells' 5%, and at FF with an
+  early derate of 0.717, in the layout, in sign-off and in flat timing
+  (review row R11-1). Flat timing sets no derate of its own, and
+  `make macro-derate` reads the derate that the timer holds on each macro.
+- Each bank read net takes two held repeaters at placement, the far one
+  midway between the near and the far group of loads. The repeater
+  recovery keeps the repeaters whose removal would miss setup, and the
+  banks lead the top's flops by a target of 15 ps, within the plan's window
+  of 5 to 35 ps.
+- The top's layout stages read the wires before the constraints, so that
+  port delays count from the register that sign-off picks, and the ECO
+  splits a clock leaf whose flops' edge would pass the clock slew limit.
+- The partition's spine ports take their least delays and hold-side
+  drivers in `shift` measured on the top, as in `func` (R11-2). The views'
+  constraints move each port delay by the reference register's arrival on
+  the delay's own side, as sign-off reads it, and `make check-views`
+  compares every port with sign-off (R11-3).
+- CI runs the partition's mutants and coverage too.
+- The interface specification states the partition's own reset edges,
+  what the memories keep over a core reset, when a returned credit can be
+  spent, what a register write cut by `hresetn` may do, and when
+  `STATUS.access_busy` is set.
 
-**The top's sign-off fails its slew limit.** Each bank read net now carries
-two held repeaters, one before each group of its loads. The wire between
-them runs 110 to 170 um across the hub, and on 48 nets its edge at the far
-repeater reaches 387 ps at SS against the cells' 320 ps limit (21 pins at TT,
-14 at FF). Every other check of the top that ran passed, slack included,
-but the run was stopped before drc, goals and record. The partition gave
-SIGNOFF PASS with its figures recorded (28 checks) and at the release bars
-with the lock compared (29 checks). Flat timing passes in `func` and
-`shift`. The fixes tried for the slew and why each failed are in the record:
-wider wires left 23 edges over the limit, a third repeater inserted by the
-ECO slowed the reads by 35 ps, and a third repeater on every net at
-placement skewed the top's flops over 98 ps, failed flat timing by 24.1 ps
-and took 18,624 inserted cells and 7,502 um2.
-
-| Figure | Release 1.1 | Development build | Target |
+| Figure | Release 1.1 | Release 1.2 | Target |
 | --- | --- | --- | --- |
-| Bank read at SS, late derate 1.481 | -61.1 ps (bank 0 into partition 1's station) | +11.2 ps top, +8.9 ps flat (bank 5 into partition 0's station) | closed at both levels and flat |
-| Macro derate limits | banks late 1.20, early 0.08 | banks late 1.531 and early 0.007, window macros 2.261 and 0.117, at each level and flat | late at least 1.481, early at most 0.717 |
-| Inserted buffers and inverters at the top | 12,536 (1,466.4 um2) | 14,546 (1,676.0 um2) | at most 15,000 |
-| The top's own standard-cell area | 6,863.0 um2 | 7,065.4 um2 | at most 7,100 um2 |
-| The top's own power at TT on the workload | 23.5 mW | 23.7 mW, of 238.3 mW in all (sign-off `--only power` on the development build) | at most 25.0 mW |
-| Clock spread over both levels at SS | 61.8 ps, banks leading by 28.9 to 39.4 ps | 52.0 ps, banks leading by 14.1 to 21.8 ps | at most 85 ps, banks within 5 to 35 ps |
-| Partition budgets | measured budgets missed in `shift` hold at FF by 4.8 ps | met in `func` and `shift` at SS, TT and FF: setup +30.5 ps, hold +10.2 and +10.0 ps | met on the final layouts |
-| Views against sign-off | `egress_data[99]` -4.5 ps on the views, +49.4 ps in sign-off | on the release 1.1 layouts with the new constraints: every port positive, `egress_data[99]` +47.4 ps, at most 14.8 ps above sign-off; not run on the new layouts | no negative slack on the views |
-
-Both levels' constraints time the typical-only macros at SS with a late
-derate of 1.481, the kit's 1.41 with the cells' 5%, and at FF with an early
-derate of 0.717, in the layout as in sign-off (review row R11-1). The bank
-read, the design's longest single-cycle path, had lost its repeaters to the
-recovery of release 1.1, because the estimate priced its 300 um nets on M6
-and M5 alone, and missed by 61.1 ps. Each bank read net now takes two held
-repeaters at placement, and the recovery keeps the repeaters whose removal
-would miss setup. The banks lead the top's flops by a target of 15 ps, where
-25 ps put the earliest bank too far ahead, and the plan's window moves with
-it to 5 to 35 ps. The partition's spine ports take their least delays and
-hold-side drivers in `shift` measured on the top, as in `func` (R11-2). The
-views' constraints move each port delay by the reference register's arrival
-on the delay's own side, as sign-off reads it, and `make check-views`
-compares every port with sign-off (R11-3).
+| Bank read at SS, late derate 1.481 | -61.1 ps (bank 0 into partition 1's station) | +32.1 ps at the top and flat (bank 0 into the egress's output slot 0) | closed at both levels and flat |
+| Macro derate limits | banks late 1.20, early 0.08 | banks late 1.621 and early 0.007, window macros 2.261 and 0.117, at each level and flat; the bank read keeps +23.6 ps at the kit's falling ratio of 1.52 | late at least 1.481, early at most 0.717 |
+| Inserted buffers and inverters at the top | 12,536 (1,466.4 um2) | 14,982 (1,701.8 um2) | at most 15,000 |
+| The top's own standard-cell area | 6,863.0 um2 | 7,097.1 um2 | at most 7,100 um2 |
+| The top's own power at TT on the workload | 23.5 mW | 23.7 mW, of 238.3 mW in all | at most 25.0 mW |
+| Clock spread over both levels at SS | 61.8 ps, banks leading by 28.9 to 39.4 ps | 53.9 ps, banks leading by 18.9 to 25.5 ps | at most 85 ps, banks within 5 to 35 ps |
+| Partition budgets measured on the top | `shift` hold at FF missed by 4.8 ps | met in `func` and `shift` at SS, TT and FF: setup +24.0 ps, hold +10.2 ps (`func`) and +9.7 ps (`shift`) | met on the final layouts |
+| Views against sign-off | `egress_data[99]` -4.5 ps on the views, +49.4 ps in sign-off | no port negative; the top's hold at SS 15.1 to 15.7 ps above sign-off on three inputs, over the 15 ps allowed (open item) | no negative slack on the views |
 
 ## Hand-off
 
@@ -99,8 +79,11 @@ into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF for both modes, the
 netlist, SPEF, an SDC for `func` and `shift`, and for each mode one SDC at SS
 and one at FF for the views. It then reads the views back as a chip's timing
 would, one instance in a wrapper at SS and FF in each mode, and fails on a
-port without an arc or an unconstrained endpoint. `build/handoff/MANIFEST.txt`
-gives the commit and the sha256 of each file. The views are built and never
+port without an arc, an unconstrained endpoint, a negative slack or a slack
+more than 15 ps above sign-off's. Once the check passes,
+`build/handoff/MANIFEST.txt` gives the commit and the sha256 of each file;
+on the release 1.2 layouts the check fails at the top's SS (see the open
+items), so the views are written without it. The views are built and never
 committed. The [integration notes](doc/integration.rst) say what each view
 holds and what the chip must supply: bumps and power, clock arrival, port
 budgets with the figures measured at the ports, resets, scan chains and the
@@ -108,44 +91,45 @@ AHB-Lite register map.
 
 ## Targets
 
-Figures come from the layouts of release 1.1, built by `make signoff` from a
-fresh clone and byte for byte equal to the development build on which the
-release sign-off runs were made
-([record](runs/2026-12-21-release-1.1.rst)). Slacks are at the slow corner
-for setup and the fast corner for hold, with 5% OCV and the specification's
-uncertainty. The banks and window macros have typical timing views only, so
-paths through them are estimates, and their power is stated, not
+Figures come from the layouts of release 1.2 (commit f1e1b18), built in the
+development build, on which the release sign-off runs and the own checks
+were made, and again by `make signoff` from a fresh clone, byte for byte
+equal ([record](runs/2026-12-22-release-1.2.rst)). Slacks are at the slow
+corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty. The banks and window macros have typical timing
+views only, so paths through them are estimates at the corner derates of the
+plan's section Macro timing margin, and their power is stated, not
 characterized.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS at the release bars with the lock compared, 29 checks | [excerpt](runs/excerpts/xfr_partition-release-1.1.txt) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the figures recorded, and at the release bars with the lock compared | [excerpt](runs/excerpts/tanana_xfr-release-1.1.txt) |
-| Core clock, setup at SS (0.63 V, 100 C) | 840 ps, slack >= 0 | partition +32.6 ps, top +13.9 ps (sign-off); flat +8.5 ps | release 1.1 |
-| Hold at FF | slack >= 0 | partition +8.3 ps, top +8.5 ps (sign-off); flat +10.0 ps | release 1.1 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS at the release bars with the lock compared, 29 checks | [excerpt](runs/excerpts/xfr_partition-release-1.2.txt) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the figures recorded, and at the release bars with the lock compared, 30 checks | [record](runs/excerpts/tanana_xfr-record-1.2.txt), [release](runs/excerpts/tanana_xfr-release-1.2.txt) |
+| Core clock, setup at SS (0.63 V, 100 C) | 840 ps, slack >= 0 | partition +27.8 ps, top +23.7 ps (sign-off); flat +15.3 ps | release 1.2 |
+| Hold at FF | slack >= 0 | partition +10.2 ps, top +8.2 ps (sign-off); flat +8.5 ps | release 1.2 |
 | Sustained rate | <= 8 cycles a packet | 8.000 | sign-off bench, `workload` |
 | Read latency, 64 bytes, worst alignment | <= 14 cycles | 13 (12 when aligned) | sign-off bench, `latency` |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 30 of 30 and 20 of 20 at each level | sign-off `mutants` |
 | RTL covered | >= 90% of lines and of branches | partition 100% and 100%, top 99.3% and 99.2% | sign-off `coverage` |
-| Skew over both levels | <= 100 ps | 61.8 ps at SS, 52.2 ps at TT, 51.5 ps at FF (flat, extracted) | release 1.1, `make clock-report` |
-| Insertion delay | <= 595 ps | 399.4 ps at SS (flat, extracted) | release 1.1, `make clock-report` |
-| SLVT share | <= 32% of cells | partition 5.5%, top 6.2%, whole design 5.7% | release 1.1, `make checks` |
-| Hold buffers | < 8% partition, < 10% top | partition 2.6%, top 2.2% of cell area | release 1.1, `make checks` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% a rail | partition 0.42%, top 1.71% VDD and 1.52% VSS (sign-off); both rails with the partition's own drop, at one point: 4.60% in the point model and 2.00% spread, against 6%, so cells see at least 0.640 V for the 0.672 V that the chip must hold from VDD to VSS at the bumps | release 1.1, `make ir-spread` |
-| Power at TT, workload activity | none | 237.5 mW, each partition 41.5 mW, the top's own 23.5 mW (macro power stated, an estimate) | sign-off `power`, `make power-report` |
-| Inserted buffers and inverters at the top | at most 15,000 (release 1.1) | 12,536, 1,466.4 um2 | release 1.1, `make buffer-report` |
-| The top's own standard-cell area | at most 6,900 um2 (release 1.1) | 6,863.0 um2 | release 1.1, `make buffer-report` |
-| The top's own power at TT | 15% under release 1.0's 44.0 mW (release 1.1) | 23.5 mW, 46.6% lower | release 1.1, `make power-report` |
-| Banks' clock lead over the top's flops | 15 to 45 ps at SS | 28.9 to 39.4 ps | release 1.1, `make clock-report` |
-| Partition budgets | met by the signed-off partition on the top built with it | allocation met in `func` and `shift` at SS and FF; measured budgets met in `func`, `shift` hold at FF misses by 4.8 ps | release 1.1, `make allocation-check budget-check` |
-| Hand-off views read back | an arc at every port, no unconstrained endpoint | pass at both levels, SS and FF, `func` and `shift`; 14 reset-to-output arcs at the top, at most 589.2 ps at SS and 348.8 ps at FF; least setup slack in the views -4.5 ps at SS on `egress_data[99]`, where sign-off gives +49.4 ps | release 1.1, `make handoff` |
-| Macro timing margin | none (review row RR-4) | banks close setup up to a late derate of 1.20 and hold down to 0.08, window macros 2.25 and 0.08, against the kit's cell ratios of 1.41 and 0.755 | release 1.1, `make macro-derate` |
+| Skew over both levels | <= 100 ps | 53.9 ps at SS, 47.6 ps at TT, 48.2 ps at FF (flat, extracted) | release 1.2, `make clock-report` |
+| Insertion delay | <= 595 ps | 398.8 ps at SS (flat, extracted) | release 1.2, `make clock-report` |
+| SLVT share | <= 32% of cells | partition 11.1%, top 5.7%, whole design 9.5% | release 1.2, `make checks` |
+| Hold buffers | < 8% partition, < 10% top | partition 2.6%, top 1.6% of cell area | release 1.2, `make checks` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% a rail | partition 0.42%, top 1.72% VDD and 1.52% VSS (sign-off); both rails with the partition's own drop, at one point: 4.62% in the point model and 2.01% spread, against 6%, so cells see at least 0.640 V for the 0.672 V that the chip must hold from VDD to VSS at the bumps | release 1.2, `make ir-spread` |
+| Power at TT, workload activity | none | 238.3 mW, each partition 41.7 mW, the top's own 23.7 mW (macro power stated, an estimate) | sign-off `power`, `make power-report` |
+| Inserted buffers and inverters at the top | at most 15,000 | 14,982, 1,701.8 um2 | release 1.2, `make buffer-report` |
+| The top's own standard-cell area | at most 7,100 um2 | 7,097.1 um2 | release 1.2, `make buffer-report` |
+| The top's own power at TT | at most 25.0 mW | 23.7 mW | release 1.2, `make power-report` |
+| Banks' clock lead over the top's flops | 5 to 35 ps at SS | 18.9 to 25.5 ps | release 1.2, the top's ECO report |
+| Partition budgets | met by the signed-off partition on the top built with it | measured budgets met in `func` and `shift` at SS, TT and FF; the allocation missed in `func` on three checks (see open items) | release 1.2, `make budget-check allocation-check` |
+| Hand-off views read back | an arc at every port, no unconstrained endpoint, no negative slack, at most 15 ps above sign-off | the partition passes at SS and FF in both modes, the top at FF; the top fails at SS in both modes, three inputs reading hold 15.1 to 15.7 ps above sign-off; no negative slack; 14 reset-to-output arcs at the top, at most 640.4 ps at SS and 362.4 ps at FF | release 1.2, `make handoff` |
+| Macro timing margin | late at least 1.481, early at most 0.717 | banks close setup up to a late derate of 1.621 and hold down to 0.007, window macros 2.261 and 0.117, at each level and flat | release 1.2, `make macro-derate` |
 | Die area (goal) | 7,600 um2 partition, 69,100 um2 top | 7,569 um2 partition; 69,014 um2 top (371.52 x 185.76 um) | sign-off `goals` |
-| Partition utilization | 56% at the floorplan | 54.5% (outline 182.034 x 41.580 um) | release 1.1, floorplan check |
-| Channels between partitions | <= 8 um | 7.236 um | release 1.1, floorplan check |
-| Global route at the inner banks | no overflow | 0 overflow; 1,138 nets west, 1,024 east | release 1.1, `reports/cut_nets.txt` |
-| Cells (estimates) | 24,000 a partition, 16,000 top | 19,650 a partition and 25,773 top at synthesis; 22,915 a partition and 38,296 top routed, 12,526 of the top's buffers | release 1.1, `make buffer-report` |
-| CI time | about 20 min | 11 min 44 s, 13 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit ebaec3c, with a sign-off run of the top beside it); the function lane's top bench, mutants and coverage take 390 s of it | `make test` |
+| Partition utilization | 56% at the floorplan | 54.5% (outline 182.034 x 41.580 um) | release 1.2, floorplan check |
+| Channels between partitions | <= 8 um | 7.236 um | release 1.2, floorplan check |
+| Global route at the inner banks | no overflow | 0 overflow; 1,153 nets west, 975 east | release 1.2, `reports/cut_nets.txt` |
+| Cells (estimates) | 24,000 a partition, 16,000 top | 19,678 a partition and 25,674 top at synthesis; 23,096 a partition and 40,675 top routed, 14,982 of the top's buffers and inverters | release 1.2, `make checks`, `make buffer-report` |
+| CI time | about 20 min | 11 min 44 s at commit ebaec3c (release 1.1), before the partition's mutants and coverage joined CI; not measured again at this commit | `make test` |
 
 ## Done
 
@@ -164,19 +148,37 @@ routes nothing.
 
 ## Open items
 
-- **Release 1.2** (review row R11-1). The top's sign-off fails the slew
-  limit on the far repeater input of 48 bank read nets, up to 387 ps against
-  320 ps, so the work above is not released; see its section. The bench,
-  the partition and flat timing pass, and `make checks`, `make handoff` and a
-  `make signoff` from a fresh clone were not run on it.
+These are listed in [signoff/pending](signoff/pending) too, as the
+project's own rows.
+
+- **Partition against its allocation** (review row RR-7). The release 1.2
+  partition meets the budgets measured on the top in both modes, but
+  `make allocation-check`, which times it against the allocation frozen
+  from the release 1.0 layouts, fails three `func` checks: setup at SS
+  -22.2 ps from `scan_in[0]` (2 endpoints), output hold at FF -8.2 ps at
+  `cmd_tag[1]` (3 outputs) and hold at FF -6.2 ps from
+  `me_signal_wait_mask[10]` (20 endpoints). The partition is laid out
+  against its measured budgets, not the allocation, and the cause of the
+  difference at these ports has not been traced. `make signoff` fails its
+  allocation-check step for it.
+- **Views above sign-off at SS** (review row R11-3). `make check-views`
+  fails the top in `func` and `shift` at SS: three inputs read more hold
+  slack on the views than in sign-off by over the 15 ps allowed,
+  `ahb_hwdata[31]` by 15.7 ps (184.6 ps against 168.9 ps),
+  `scan_in[11]` by 15.2 ps and `ahb_hwdata[24]` by 15.1 ps. The views
+  follow the layout tool's timer and extraction, which read 232.2 ps on
+  `ahb_hwdata[24]` too. At FF, where hold binds, the views pass, at most
+  11.9 ps above sign-off. `make handoff` and so `make signoff` fail their
+  last step for it; the views are written.
 - **Drop at one partition's full rate** (review row P-3). Sign-off's drop is
   taken at the workload's activity, one header every 32 cycles a partition.
-  With one south partition at its full rate of one every 16 cycles (its power
-  scaled 1.37 times), the own drop check read up to 2.50% on VDD and 2.66% on
-  VSS in the point model that sign-off uses, over the top's 2.5% share, and
-  both rails with the partition's own drop summed to 6.30%, over the 6% that
-  the 0.672 V at the bumps allows, so cells there would see 0.628 V
-  ([release 1.1](runs/2026-12-21-release-1.1.rst)). Not measured again.
+  With partition 3 at its full rate of one every 16 cycles (its power scaled
+  to 57.15 mW), the own drop check reads 2.51% on VDD and 2.67% on VSS in
+  the point model that sign-off uses, over the top's 2.5% share, and both
+  rails with the partition's own drop sum to 6.33%, over the 6% that the
+  0.672 V at the bumps allows, so cells there would see 0.628 V; partition 2
+  reads 6.29% (`IR_SPREAD_FULL_RATE=u_partition_N make ir-spread` on the
+  release 1.2 layouts). The spread model reads 2.76%.
 - **Current density** (review row P-14). The kit's technology LEF has no
   current limits, so no check judges electromigration. The largest wire
   current is 13.2 mA on M9 in release 1.0, and was not measured again.
@@ -186,17 +188,28 @@ routes nothing.
 These were found by probes, reviews of the views and reasoning. None stops
 sign-off, and each is stated where it matters.
 
-- Release 1.1 times the banks at a late derate of 1.10 (review row RR-4).
-  At the kit's ratio with the cells' 5% (1.481) its bank 0 read into
-  partition 1's station misses by 60.9 ps, over a 365 um net without
-  repeaters. The development build closes that read (see above).
+- Releases 1.0 to 1.1 time the banks at a late derate of 1.10 (review row
+  RR-4). At the kit's ratio with the cells' 5% (1.481) the release 1.1 bank
+  0 read into partition 1's station misses by 60.9 ps, over a 365 um net
+  without repeaters. Release 1.2 closes the bank reads at 1.481.
 - Release 1.1's views read `egress_data[99]` 4.5 ps late at SS, where
   sign-off gives +49.4 ps: the views' constraints moved each output delay by
   the reference register's early arrival where sign-off takes the late one
   (review row R11-3). The views that the current flow writes fix it.
-- The macros' corner derates of the development build come from one cell's
-  rising edge at its smallest table entry. The bank read there closes up to
-  1.531, and at the kit's falling ratio of 1.52 it keeps only 2.7 ps.
+- The macros' corner derates come from one cell's rising edge at its
+  smallest table entry. The bank read closes up to 1.621, and at the kit's
+  falling ratio of 1.52 it keeps 23.6 ps.
+- The partition's routing stage reads its constraints before any wires, so
+  its repair counts port delays from a register that arrives about 6 ps
+  earlier than the one that sign-off picks on the extracted wires. Its
+  sign-off passes; a trial layout with the wires read first ended detailed
+  routing with 46 violations and was not taken.
+- The top's ECO splits a clock leaf after the timing repair, so the paths
+  of the flops that it moves are not repaired again: the scan path into
+  `g_bank[5].u_arbiter.bank_write_data[88]` holds +8.2 ps at FF in sign-off,
+  under the layout's 10 ps margin.
+- The top's census and area lie 18 cells and 2.9 um2 under their targets of
+  15,000 and 7,100 um2, so a change of netlist or floorplan may pass them.
 - The layout prices signal wires on M6 and M5, which reads the bulk of the
   paths as extraction does but the longest nets up to 250 ps fast. The bank
   reads have repeaters of their own for that reason, and any other long net
@@ -204,7 +217,7 @@ sign-off, and each is stated where it matters.
 - The clock tree builder skews the top's flops for paths that it finds
   short when the tree is built. With the bank reads still on the length
   repair's repeaters, or with a third repeater on each, the top's flops
-  spread over 80 to 98 ps, against 52 ps in the development build.
+  spread over 80 to 98 ps, against 53.9 ps in release 1.2.
 - The views may read up to 15 ps more slack than sign-off on a port
   (`view_slack_allowance` in `flow/check_views_settings.tcl`), from the
   layout tool's timer and extraction against sign-off's.
@@ -214,10 +227,9 @@ sign-off, and each is stated where it matters.
   skew limit by 2.9 ps and the 10% hold-buffer share
   ([first release run](runs/2026-12-21-release-first.rst)). Make now builds
   the view first.
-- Margins are thin: in release 1.1, hold +8.5 ps at the top, +8.3 ps in the
-  partition and +10.0 ps in flat timing at FF, and setup +8.5 ps in flat
-  timing at SS. In the development build, setup +8.9 ps and hold +10.1 ps
-  in flat timing.
+- Margins are thin: in release 1.2, hold +8.2 ps at the top, +10.2 ps in
+  the partition and +8.5 ps in flat timing at FF, and setup +15.3 ps in flat
+  timing at SS, on a microengine input into partition 1.
 - The top's layout closes with its repeater recovery on the netlist and
   placement it was tuned with. With the recovery's slew limit at 150 ps in
   place of 120 ps, routed slews reached 271 ps, setup missed by 113 ps before
