@@ -291,7 +291,7 @@ simulation and equivalence tools and their versions are listed in
 | `make equiv-top`, `make equiv-top-fault` | proves the synthesized top equal to its RTL with the partitions and banks compared at their pins, and shows the proof failing on a netlist with one gate swapped |
 | `make handoff` | the hand-off views of each level in `build/handoff/xfr_partition/` and `build/handoff/tanana_xfr/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode), the view check, and `build/handoff/MANIFEST.txt` with their sha256 and the commit. It builds the routed top first where needed, and `make handoff-partition` writes the partition's views alone |
 | `make check-views` | reads each level's hand-off LEF, Liberty at SS and FF and SDC of each mode back as one instance in a wrapper, lists each port's timing arcs in `build/check_views/<level>/<mode>_<corner>.txt`, and fails on a port without an arc, an unconstrained endpoint or a constraint that fails. It lists each port's slack beside sign-off's for the same mode and corner, read from `build/signoff/<level>` (`CHECK_VIEWS_SIGNOFF` names another), and fails on a negative slack, on a view more than 15 ps above sign-off and on a sign-off report that is missing or older than its inputs. `make check-views-folder CHECK_VIEWS_DESIGN=xfr_partition CHECK_VIEWS_FOLDER=build/partition/views` checks one folder of views (`CHECK_VIEWS_SDC` names another folder for the SDCs). Inputs that the block does not read are listed with their reasons in `flow/check_views_settings.tcl` |
-| `make macro-derate` | steps the macros' late derate at SS and early derate at FF on each routed level and flat, with no layout change, and writes the largest and smallest at which setup and hold close, with their limiting paths, into `build/macro_derate/summary.txt`; it fails where a level closes only short of the constraints' 1.481 late or 0.717 early |
+| `make macro-derate` | steps the macros' late derate at SS and early derate at FF on each routed level and flat, with no layout change, and writes the largest and smallest at which setup and hold close, with their limiting paths, into `build/macro_derate/summary.txt`; it stops where the derate that the timer holds on a macro, read back after the constraints, is not the constraints' 1.481 late or 0.717 early, and fails where a level closes only short of them |
 | `make compare-layouts COMPARE_REFERENCE=FOLDER` | compares each level's routed DEF, netlist and SPEF with another build's byte for byte, and its GDS with the time stamps left out |
 | `make buffer-report` | classes the routed top's inserted buffers by clock tree, hold, port, long-net repeater and short-net repair, with their buses and distances, into `build/top/reports/buffers.txt` |
 | `make power-report` | shares the top's power at TT from its last sign-off among those classes and the flops, gates, logic, banks and partitions, into `build/top/reports/power_classes.txt` |
