@@ -595,4 +595,13 @@ A fresh clone at commit f1e1b18 built both levels byte for byte equal to
 the development build (``make compare-layouts``: PASS, the GDS with its
 time stamps left out), as did one at commit 52ac885 before it. The ECO
 script of commit c83c809, whose comments alone changed, rebuilt the top byte
-for byte equal again.
+for byte equal again. The ``make signoff`` of the fresh clone at f1e1b18
+gave SIGNOFF PASS for the partition (28 checks, the lock check having nothing to compare in that clone, in
+1,055 s) and failed the top on record alone, 28 checks passing: that
+commit's ``runs/signoff.csv`` still held release 1.1's figures, which the
+``--record`` run above replaced in commit c9bdd6b. It was stopped there.
+
+CI at commit dca3d17, ``bash .ci/run`` in a fresh clone with an empty HOME,
+beside a ``make signoff`` of another clone: 13 steps passed, 0 failed, in
+7 min 52 s (suite 465 s). The function lane's top bench, mutants and coverage
+took 288 s and the partition's, with mutants and coverage now in CI, 170 s.

@@ -129,7 +129,7 @@ characterized.
 | Channels between partitions | <= 8 um | 7.236 um | release 1.2, floorplan check |
 | Global route at the inner banks | no overflow | 0 overflow; 1,153 nets west, 975 east | release 1.2, `reports/cut_nets.txt` |
 | Cells (estimates) | 24,000 a partition, 16,000 top | 19,678 a partition and 25,674 top at synthesis; 23,096 a partition and 40,675 top routed, 14,982 of the top's buffers and inverters | release 1.2, `make checks`, `make buffer-report` |
-| CI time | about 20 min | 11 min 44 s at commit ebaec3c (release 1.1), before the partition's mutants and coverage joined CI; not measured again at this commit | `make test` |
+| CI time | about 20 min | 7 min 52 s, 13 steps passed (`bash .ci/run` in a fresh clone with an empty HOME, at commit dca3d17, beside a `make signoff` of another clone); the function lane's bench, mutants and coverage take 288 s at the top and 170 s at the partition | `make test` |
 
 ## Done
 
