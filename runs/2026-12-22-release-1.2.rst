@@ -605,3 +605,14 @@ CI at commit dca3d17, ``bash .ci/run`` in a fresh clone with an empty HOME,
 beside a ``make signoff`` of another clone: 13 steps passed, 0 failed, in
 7 min 52 s (suite 465 s). The function lane's top bench, mutants and coverage
 took 288 s and the partition's, with mutants and coverage now in CI, 170 s.
+
+``make signoff`` in a fresh clone at commit dca3d17, which holds the flow of
+the release and the recorded figures, took 80 min 49 s beside the CI run
+above: 11 steps passed and 2 failed, the two open items. Both levels' layouts
+came out byte for byte equal to the development build
+(``make compare-layouts``: PASS). Sign-off gave SIGNOFF PASS for the
+partition (28 checks) and the top (29 checks, record among them); the lock
+check had nothing to compare in that clone. ``allocation-check`` failed with
+the three ``func`` misses above, and ``handoff`` with the view check of the
+top at SS on the same three inputs; every other step (floorplan, checks, flat
+timing, clock report, budget check, macro derate, power report) passed.

@@ -35,7 +35,9 @@ views only, at the kit's corner ratio, and closes timing on it at both
 levels and flat. Its record is
 [runs/2026-12-22-release-1.2.rst](runs/2026-12-22-release-1.2.rst), and its
 figures come from the layouts of commit f1e1b18, built in the development
-build and again from a fresh clone, byte for byte equal.
+build and again by `make signoff` in a fresh clone at commit dca3d17, byte
+for byte equal; that run passed 11 of its 13 steps and failed the two open
+items below.
 
 - Both levels' constraints time the typical-only macros at SS with a late
   derate of 1.481, the kit's 1.41 with the cells' 5%, and at FF with an
