@@ -26,7 +26,7 @@ is [doc/design_review.rst](doc/design_review.rst). Routed pictures of
 | 1.0 | 92cf7e5, layouts of b13e721 | Both levels and flat timing signed off from one clean `make signoff` | SIGNOFF PASS at both levels; setup +32.6 ps (partition), +16.2 ps (top), +17.3 ps (flat) at SS; hold +8.3, +7.6 and +8.8 ps at FF; 258.0 mW; top drop 1.72% VDD, 1.52% VSS |
 | 1.0.1 | 9031daf, layouts of b13e721 | Hand-off corrected on the release 1.0 layouts: views that time both modes, with reset-to-output arcs and outline areas, checked by reading them back; constraints for the views at each corner; the bump supply stated over both rails; the macro timing margin stated | layouts byte for byte those of 1.0 (GDS time stamps aside); SIGNOFF PASS at both levels at the release bars, the top on the new partition views with the same slacks; worst sum of both rails 4.61% against 6% (0.672 V at the bumps); reset to output at most 749.4 ps at SS; banks close setup up to a late derate of 1.25, against the kit's 1.41 |
 | 1.1 | 0d89179 | Area and power recovered at the top: scan chains stitched again by clock net, a scan enable tree, repeaters priced on the upper layers and recovered where paths have slack, bank clocks gated by the bank's enable, bank pairs fed from the centre node with a 25 ps lead, partition budgets allocated by a fixed rule and checked on the final layouts | SIGNOFF PASS at both levels at the release bars; setup +32.6 ps (partition), +13.9 ps (top), +8.5 ps (flat) at SS; hold +8.3, +8.5 and +10.0 ps at FF; 237.5 mW, the top's own 23.5 mW against 44.0; 12,536 inserted buffers and inverters against 27,197; the top's cells 6,863 um2 against 8,066; clock spread 61.8 ps at SS against 92.9 |
-| 1.2 | the commit that adds this row, layouts of f1e1b18 | Typical-only macros timed at the kit's corner ratio (1.481 late at SS, 0.717 early at FF) in the layout, sign-off and flat timing; two held repeaters on each bank read net; port delays in the layout counted from the register that sign-off picks; a clock leaf split by the ECO; the partition's `shift` budgets measured on the top; views' constraints matched to sign-off and checked port by port; the partition's mutants and coverage in CI; the interface specification clarified at six points | SIGNOFF PASS at both levels at the release bars; setup +27.8 ps (partition), +23.7 ps (top), +15.3 ps (flat) at SS; hold +10.2, +8.2 and +8.5 ps at FF; bank read +32.1 ps at 1.481; 238.3 mW, the top's own 23.7 mW; 14,982 inserted buffers and inverters; the top's cells 7,097.1 um2; clock spread 53.9 ps at SS; open: the allocation check, the views' hold at SS, the drop at full rate |
+| 1.2 | ef152b3, layouts of f1e1b18 | Typical-only macros timed at the kit's corner ratio (1.481 late at SS, 0.717 early at FF) in the layout, sign-off and flat timing; two held repeaters on each bank read net; port delays in the layout counted from the register that sign-off picks; a clock leaf split by the ECO; the partition's `shift` budgets measured on the top; views' constraints matched to sign-off and checked port by port; the partition's mutants and coverage in CI; the interface specification clarified at six points | SIGNOFF PASS at both levels at the release bars; setup +27.8 ps (partition), +23.7 ps (top), +15.3 ps (flat) at SS; hold +10.2, +8.2 and +8.5 ps at FF; bank read +32.1 ps at 1.481; 238.3 mW, the top's own 23.7 mW; 14,982 inserted buffers and inverters; the top's cells 7,097.1 um2; clock spread 53.9 ps at SS; open: the allocation check, the views' hold at SS, the drop at full rate |
 
 ## Release 1.2
 
